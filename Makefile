@@ -2,11 +2,15 @@
 
 ROOT  := $(abspath .)
 BUILD := build
+
+# The frozen design: the detailed route (backend) until the ECO stage's route is clean, then
+# its repaired copy (final)
+FROZEN := backend
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
 
-.PHONY: all ci signoff model-test cases bench mutants coverage early check-floorplan clean
+.PHONY: all ci signoff signoff-eco model-test cases bench mutants coverage early check-floorplan clean
 
 all: place
 
@@ -33,6 +37,7 @@ include flow/backend.mk
 include flow/eco.mk
 include flow/views.mk
 include checks/checks.mk
+include checks/eco_checks.mk
 include eco/eco.mk
 
 # Constraints and taps on the placed design
@@ -41,12 +46,17 @@ early: $(BUILD)/flow/3_global_place.odb
 
 ci: model-test formal mutants global-place early check-floorplan
 
-# Full sign-off of the routed design, from a clean checkout to GDS
+# Full sign-off of the frozen design, from a clean checkout to GDS and views
 # The figures go to runs/signoff.csv. The own checks run even when the command reports a
 # miss, and the target fails if either does.
-signoff: final $(BUILD)/backend/reports/routed.png power-sources
-	signoff run signoff/palpa_rrg.toml --record --out $(BUILD)/signoff_full; status=$$?; \
-	    $(MAKE) own-checks RESET_NETLIST=$(BUILD)/backend/final.v || status=1; exit $$status
+signoff: $(BUILD)/$(FROZEN)/final.gds $(BUILD)/$(FROZEN)/reports/routed.png power-sources views
+	signoff run signoff/palpa_rrg.toml -D final=$(BUILD)/$(FROZEN) --record --out $(BUILD)/signoff_full; status=$$?; \
+	    $(MAKE) own-checks RESET_NETLIST=$(BUILD)/$(FROZEN)/final.v || status=1; exit $$status
+
+# Sign-off of the kit update's ECO, started from the frozen design, with its own conditions
+signoff-eco: kit-eco eco-views views
+	signoff run signoff/palpa_rrg_eco.toml -D frozen=$(BUILD)/$(FROZEN) --record --out $(BUILD)/signoff_eco; status=$$?; \
+	    $(MAKE) eco-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/formal $(BUILD)/signoff_*

@@ -11,12 +11,13 @@ CHECKS_CELLS := $(CHECKS_KIT)/sky130_fd_sc_hd/verilog/primitives.v $(CHECKS_KIT)
 CHECKS_IVERILOG := iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1
 CHECKS_OPENROAD := openroad -exit -no_init -no_splash -threads 4
 
-SCAN_NETLIST ?= $(BUILD)/backend/final.v
+FROZEN ?= backend
+SCAN_NETLIST ?= $(BUILD)/$(FROZEN)/final.v
 RESET_NETLIST ?=
 RESET_RTL_ROOT ?= $(ROOT)
-TARGET_ODB ?= $(BUILD)/backend/final.odb
+TARGET_ODB ?= $(BUILD)/$(FROZEN)/final.odb
 FLOORPLAN_ODB ?= $(BUILD)/flow/2_floorplan.odb
-CLOCK_ODB ?= $(BUILD)/backend/final.odb
+CLOCK_ODB ?= $(BUILD)/$(FROZEN)/final.odb
 CLOCK_SPEF ?=
 CLOCK_RCX_RULES ?= $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 CLOCK_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95

@@ -221,10 +221,10 @@ Closure review
 The changes made after the RTL freeze for timing closure were reviewed the same
 way: the jet port register and the request port's registered transfer, the
 buffer trees of ``scan_en`` and the core reset with ``scan_en`` timed in
-shift, and the balancing of the clock leaves. The reviewer simulated the jet
-port and the request port alone (200,000 random cycles with stalls on both
-sides, resets in mid-transfer) and found order, handshake and reset behaviour
-sound, and no cell that the late kit update bans in the new clock cells.
+shift, and the balancing of the clock leaves. The jet port and the request
+port were simulated alone (200,000 random cycles with stalls on both sides,
+resets in mid-transfer), and order, handshake and reset behaviour held. The
+new clock cells contain no cell that the late kit update bans.
 
 .. list-table::
    :header-rows: 1

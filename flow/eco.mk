@@ -11,8 +11,10 @@ ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
 ECO_DONT_USE ?= $(ROOT)/flow/dont_use.txt
 ECO_RCX_MAX ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 ECO_RCX_MIN ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+# ECO_LAYER_RC names a copy of the platform's setRC.tcl with the kit update's layer values.
+ECO_LAYER_RC ?=
 ECO_ENV = FLOW_OUT=$(ECO_OUT) SRAM_LIB=$(BACKEND_SRAM_LIB) ECO_DONT_USE=$(ECO_DONT_USE) \
-    ECO_RCX_MAX=$(ECO_RCX_MAX) ECO_RCX_MIN=$(ECO_RCX_MIN)
+    ECO_RCX_MAX=$(ECO_RCX_MAX) ECO_RCX_MIN=$(ECO_RCX_MIN) ECO_LAYER_RC=$(ECO_LAYER_RC)
 
 # Extraction of both corners side by side, three threads each (tag, database). Each session
 # extracts and times only, because write_db after extraction corrupts the routing.
@@ -36,13 +38,44 @@ $(ECO_OUT)/input_ss_100C_1v60.spef: $(ECO_INPUT) $(ROOT)/flow/eco_extract.tcl $(
 
 $(ECO_OUT)/input_ff_n40C_1v95.spef: $(ECO_OUT)/input_ss_100C_1v60.spef
 
-$(ECO_OUT)/final.odb: $(foreach corner,$(ECO_CORNERS),$(ECO_OUT)/input_$(corner).spef) \
-        $(ROOT)/flow/eco.tcl $(ROOT)/flow/common.tcl $(ECO_DONT_USE)
+# Repair, legalization and route (patched.def with the changed nets unwired, changed_nets.txt,
+# routed_odb.def)
+$(ECO_OUT)/patched.def: $(foreach corner,$(ECO_CORNERS),$(ECO_OUT)/input_$(corner).spef) \
+        $(ROOT)/flow/eco.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/npc_padding.tcl $(ECO_DONT_USE)
 	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
 	@start=$$(date +%s); cd $(ROOT) && $(ECO_ENV) ECO_INPUT=$(ECO_INPUT) \
 	    openroad -exit -no_init -no_splash -threads 6 -log $(ECO_OUT)/logs/eco.log flow/eco.tcl \
 	    >$(ECO_OUT)/logs/eco.out 2>&1 || exit 1; \
 	    echo "eco $$(( $$(date +%s) - start )) s" >>$(ECO_OUT)/reports/runtime.txt
+
+# The clock trunk's wiring put back from patched.def (restored.def, trunk_nets.txt)
+$(ECO_OUT)/restored.def: $(ECO_OUT)/patched.def $(ROOT)/flow/eco_splice.py
+	python3 $(ROOT)/flow/eco_splice.py --restore-trunk $(ECO_OUT)/patched.def $(ECO_OUT)/routed_odb.def \
+	    $(ECO_OUT)/changed_nets.txt $@ $(ECO_OUT)/trunk_nets.txt >$(ECO_OUT)/logs/eco_restore.log 2>&1 \
+	    || { cat $(ECO_OUT)/logs/eco_restore.log; exit 1; }
+
+# Route of the nets that clash with the restored trunk, every other net held as special
+# wiring (routed.def, held_nets.txt)
+ECO_DR_ITERATIONS ?= 64
+$(ECO_OUT)/routed.def: $(ECO_OUT)/restored.def $(ROOT)/flow/eco_route.py $(ROOT)/flow/npc_padding.tcl
+	@start=$$(date +%s); cd $(ROOT) && ECO_DIR=$(ECO_OUT) ECO_LEFS="$(BACKEND_LEFS)" ECO_THREADS=6 \
+	    ECO_INPUT_DEF=restored.def ECO_CHANGED=none ECO_CLEAR_AROUND=trunk_nets.txt ECO_CLEAR_ANTENNA=1 ECO_HOLD=all \
+	    ECO_DR_ITERATIONS=$(ECO_DR_ITERATIONS) \
+	    openroad -python -exit -no_init -no_splash -threads 6 flow/eco_route.py \
+	    >$(ECO_OUT)/logs/eco_route.log 2>&1 || exit 1; \
+	    echo "eco_route $$(( $$(date +%s) - start )) s" >>$(ECO_OUT)/reports/runtime.txt
+
+# The held nets' wiring restored from restored.def
+$(ECO_OUT)/spliced.def: $(ECO_OUT)/routed.def $(ROOT)/flow/eco_splice.py
+	python3 $(ROOT)/flow/eco_splice.py $(ECO_OUT)/restored.def $< $(ECO_OUT)/held_nets.txt $@ \
+	    >$(ECO_OUT)/logs/eco_splice.log 2>&1 || { cat $(ECO_OUT)/logs/eco_splice.log; exit 1; }
+
+# Fill, supplies and the final database
+$(ECO_OUT)/final.odb: $(ECO_OUT)/spliced.def $(ROOT)/flow/eco_final.tcl $(ROOT)/flow/common.tcl
+	@start=$$(date +%s); cd $(ROOT) && $(ECO_ENV) \
+	    openroad -exit -no_init -no_splash -threads 6 -log $(ECO_OUT)/logs/eco_final.log \
+	    flow/eco_final.tcl >$(ECO_OUT)/logs/eco_final.out 2>&1 || exit 1; \
+	    echo "eco_final $$(( $$(date +%s) - start )) s" >>$(ECO_OUT)/reports/runtime.txt
 
 $(ECO_OUT)/final_ss_100C_1v60.spef: $(ECO_OUT)/final.odb $(ROOT)/flow/eco_extract.tcl
 	$(call eco_extract,final,$(ECO_OUT)/final.odb)
@@ -61,3 +94,7 @@ $(ECO_OUT)/final.gds: $(ECO_OUT)/final.odb $(ECO_OUT)/klayout.lyt
 	    -rd tech_file=klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py >$(ECO_OUT)/logs/gds.log 2>&1
 	klayout -zz -rd gds=$@ -r $(ROOT)/flow/gds_pins.py >>$(ECO_OUT)/logs/gds.log 2>&1
+
+$(ECO_OUT)/reports/routed.png: $(ECO_OUT)/final.gds $(ROOT)/flow/routed_image.py
+	klayout -zz -rd gds=$< -rd layers=$(BACKEND_PLATFORM)/sky130hd.lyp -rd png=$@ \
+	    -r $(ROOT)/flow/routed_image.py >$(ECO_OUT)/logs/routed_image.log 2>&1

@@ -1,4 +1,6 @@
-# ECO on the routed database: repair with extracted parasitics, then route the changed nets
+# ECO on the routed database: repair with extracted parasitics, unwire the changed nets and
+# route. flow/eco_splice.py and flow/eco_route.py then restore the clock trunk, and
+# flow/eco_final.tcl fills and writes the final database.
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count 6
 set started [clock seconds]
@@ -24,6 +26,38 @@ foreach line [split [read $list_file] "\n"] {
 close $list_file
 set_dont_use $extra_dont_use
 puts "eco: [llength $extra_dont_use] don't-use patterns from $dont_use_file"
+
+# Placement RC of a kit update
+# ECO_LAYER_RC names a copy of the platform's setRC.tcl whose layer capacitances differ from
+# the kit's. Its values replace those of setup_design, with the same corner scales and the same
+# signal wire estimate (met2 at 1.55 times its capacitance), for the nets that the repair
+# estimates; every other net keeps its extracted parasitics.
+if {[info exists ::env(ECO_LAYER_RC)] && $::env(ECO_LAYER_RC) ne ""} {
+    set rc_file [open $::env(ECO_LAYER_RC)]
+    set layer_cap [dict create]
+    foreach line [split [read $rc_file] "\n"] {
+        if {[regexp {^set_layer_rc -layer (met[1-5]) -capacitance (\S+) -resistance (\S+)} $line \
+                -> layer capacitance resistance]} {
+            dict set layer_cap $layer [list $capacitance $resistance]
+        }
+    }
+    close $rc_file
+    if {[dict size $layer_cap] != 5} {
+        puts "eco: $::env(ECO_LAYER_RC) gives [dict size $layer_cap] of the five metal layers"
+        exit 1
+    }
+    foreach {corner scale} [list $slow_corner 1.11 $fast_corner 0.89] {
+        dict for {layer values} $layer_cap {
+            lassign $values capacitance resistance
+            set_layer_rc -corner $corner -layer $layer \
+                -capacitance [expr {$capacitance * $scale}] -resistance [expr {$resistance * $scale}]
+        }
+        set met2 [dict get $layer_cap met2]
+        set_wire_rc -corner $corner -signal -resistance [expr {[lindex $met2 1] * $scale}] \
+            -capacitance [expr {[lindex $met2 0] * 1.55 * $scale}]
+    }
+    puts "eco: layer capacitance from $::env(ECO_LAYER_RC): $layer_cap"
+}
 
 set_routing_layers -signal $signal_layers -clock met3-met4
 set_global_routing_layer_adjustment met1 0.30
@@ -155,11 +189,20 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # Wires of the changed nets
+# Their names go to changed_nets.txt for the ECO route (flow/eco_route.py), which holds every
+# other net as fixed metal.
 set changed 0
 set new 0
+set changed_names {}
 dict for {name pins} [net_signatures] {
     if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        continue
+    }
+    lappend changed_names $name
+    set wire [$net getWire]
     if {$wire eq "NULL"} {
         incr new
         continue
@@ -168,6 +211,9 @@ dict for {name pins} [net_signatures] {
     incr changed
 }
 puts "eco: wiring removed from $changed changed nets, $new nets without wiring"
+set handle [open $flow_out/changed_nets.txt w]
+puts $handle [join [lsort $changed_names] "\n"]
+close $handle
 
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -178,37 +224,16 @@ puts $handle "changed nets rerouted $changed, new nets $new, antenna nets $viola
 close $handle
 step_done legalize
 
-# Route
-# The global route gives guides to every net, and the detailed router keeps the wiring of
-# the nets that still have it, so only the changed nets and their neighbours are rerouted.
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_eco.rpt \
-    -allow_congestion
-step_done global_route
-detailed_route -output_drc $report_dir/route_drc_eco.rpt -droute_end_iter 64 -verbose 1
-step_done detailed_route
-
-# Antennas on the rerouted wires
-# Rerouted nets can break the ratio again, so repair and reroute for a few rounds.
-for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas -report_file $report_dir/antenna_eco_$round.rpt]
-    puts "eco: antenna round $round, $violations nets"
-    if {$violations == 0} break
-    repair_routed_antennas
-    check_placement
-    detailed_route -output_drc $report_dir/route_drc_eco.rpt -droute_end_iter 64 -verbose 1
-    step_done antenna_round_$round
-}
-check_antennas -report_file $report_dir/antenna.rpt
-
-# Fill and supplies
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement
-
-write_db $flow_out/final.odb
-write_def $flow_out/final.def
-write_verilog $flow_out/final.v
-step_done fill_and_write
+# Patched design, and the route of the changed nets
+# The detailed router converges here in about ten iterations, but it also reroutes untouched
+# nets, the clock trunk included, whose global route drops the trunk's non-default rule.
+# patched.def keeps every untouched net's wiring, and flow/eco_splice.py restores the trunk
+# from it.
+write_def $flow_out/patched.def
+global_route -congestion_iterations 50 -allow_congestion
+detailed_route -output_drc $report_dir/route_drc_odb.rpt -droute_end_iter 64 -verbose 1
+write_def $flow_out/routed_odb.def
+step_done write_and_route
 set handle [open $report a]
 puts $handle "runtime_s [expr {[clock seconds] - $started}]"
 close $handle

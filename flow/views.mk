@@ -3,12 +3,15 @@
 
 ROOT ?= $(abspath .)
 BUILD ?= build
-VIEWS_ODB ?= $(ROOT)/$(BUILD)/backend/final.odb
-VIEWS_GDS ?= $(ROOT)/$(BUILD)/backend/final.gds
+# FROZEN names the folder of the frozen design: backend (the detailed route) or final (its ECO).
+FROZEN ?= backend
+VIEWS_ODB ?= $(ROOT)/$(BUILD)/$(FROZEN)/final.odb
+VIEWS_GDS ?= $(ROOT)/$(BUILD)/$(FROZEN)/final.gds
 VIEWS_OUT ?= $(ROOT)/$(BUILD)/views
 VIEWS_SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 VIEWS_SRAM_LIB := $(ROOT)/$(BUILD)/flow/lib/$(VIEWS_SRAM).lib
 VIEWS_RCX_RULES ?= $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+VIEWS_CELL_LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 # The extraction rules hold a single process corner, which we take as nominal RC. So there is
 # one SPEF, and the timing models of all three corners read it. Set VIEWS_SPEF empty to time
@@ -19,7 +22,8 @@ VIEWS_SPEF ?= $(VIEWS_OUT)/palpa_rrg.spef
 # Tcl errors appear only on the console, which goes to logs/NAME.out.
 define views_session
 	@mkdir -p $(VIEWS_OUT)/logs
-	cd $(VIEWS_OUT) && VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_OUT=$(abspath $(VIEWS_OUT)) $(3) \
+	cd $(VIEWS_OUT) && VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_OUT=$(abspath $(VIEWS_OUT)) \
+	    VIEWS_CELL_LIB_DIR=$(abspath $(VIEWS_CELL_LIB_DIR)) $(3) \
 	    openroad -exit -no_init -no_splash -threads 4 -log logs/$(1).log $(ROOT)/flow/$(2) \
 	    >logs/$(1).out 2>&1
 endef

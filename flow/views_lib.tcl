@@ -1,6 +1,6 @@
 # Timing model of palpa_rrg at one corner
 set corner $::env(VIEWS_CORNER)
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+read_liberty $::env(VIEWS_CELL_LIB_DIR)/sky130_fd_sc_hd__$corner.lib
 read_liberty $::env(SRAM_LIB)
 read_db $::env(VIEWS_ODB)
 

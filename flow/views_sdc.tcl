@@ -1,6 +1,6 @@
 # Constraints of one mode as integration reads them, with every budget written out as a number
 set mode $::env(VIEWS_MODE)
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $::env(VIEWS_CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty $::env(SRAM_LIB)
 read_db $::env(VIEWS_ODB)
 

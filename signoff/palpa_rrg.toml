@@ -1,8 +1,8 @@
 include = ["signoff/palpa_rrg.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
-# The detailed route writes the final views to build/backend. The ECO stage writes its
-# result to build/final, which -D final=build/final signs off.
+# The detailed route writes its views to build/backend, and the ECO stage that repairs it to
+# build/final. make signoff passes the frozen one as -D final=...
 [vars]
 final = "build/backend"
 

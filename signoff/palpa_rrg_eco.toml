@@ -1,6 +1,10 @@
 include = ["signoff/palpa_rrg.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# The frozen design that the ECO starts from, as make passes it (-D frozen=...)
+[vars]
+frozen = "build/backend"
+
 # The ECO starts from the frozen routed database and keeps the frozen synthesized netlist, so
 # equivalence is judged against the same reference.
 [files]
@@ -26,7 +30,7 @@ lib = ["build/kit_update/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib"]
 rcx = "build/kit_update/rcx/rules.openrcx.sky130A.min.calibre"
 
 [frozen]
-start = "build/final/final.odb"
+start = "$frozen/final.odb"
 keep = ["pins", "outline"]
 
 # Under 5% of the standard cells may change. Every added, removed, resized or moved cell counts,

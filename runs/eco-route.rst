@@ -1,0 +1,104 @@
+ECO route
+=========
+
+Runs ``eco-pass4`` and ``eco-pass5`` (record ``eco-stage``) showed that the
+detailed router, given a global route of every net, rewrites nets that the ECO
+never touched, and it cut ``clk`` from its port. The ECO stage now routes in a
+session of its own, read from the DEF that the repair session writes with the
+changed nets unwired (flow/eco_route.py). Nets that keep their wiring are
+turned into special nets whose shapes are special wires, so that both routers
+see them as fixed metal, and flow/eco_splice.py writes their original wiring
+back into the routed DEF. The repair of run ``backend-pass5`` was the same in
+every attempt below: 718 nets lost their wiring and 432 new nets were added,
+1,150 nets to route.
+
+Held shapes
+-----------
+
+The first attempt held every net and made the special wires with shape type
+NONE. It started with 34,569 violations and kept thousands, and most of those
+involving a held net were spacing faults at the end of a held wire. The router
+reads a special segment of type NONE as a centre line and extends it by half
+its width at both ends (``getSBoxCoords`` and the end style in the router's
+reader), so every held wire grew 0.07 um on met1. One of 3,060 such faults:
+
+.. code-block:: none
+
+   violation type: Metal Spacing
+   srcs: net:clknet_3_0__leaf_pclk net:u_apb/held_wdata\[30\]
+   bbox = (31.9000, 496.0300) - (32.0400, 496.1600) on Layer met1
+
+The held segment ends at y = 495.96 in the database and the report puts it at
+496.03. The shapes are now written with type COREWIRE, which the router reads
+without extension, and the start fell to 27,912 violations, converging to a few
+hundred.
+
+Which nets to hold
+------------------
+
+=================================  =========  =========  ============  =========================
+Attempt (run)                      Held nets  Start      After 10 it.  Outcome
+=================================  =========  =========  ============  =========================
+all nets, shapes NONE              78,591     34,569     (stopped)     end extension, see above
+all nets (eco-route-all)           78,591     27,912     433           231 after 64 iterations
+clock nets (eco-route-clock)       6,028      17,015     329           stopped
+trunk and clock ports              28         17,006     344           stopped
+(eco-route-trunk)
+all but 1,808 near faults          76,783     27,857     489           stopped at 538 after 45
+(eco-route-free)
+all but 19,818 near changed pins   58,773     23,034     392           stopped
+(eco-route-pins)
+none, route in the repair session  0          14,756     0             clean in 10 iterations,
+(eco-route-odb)                                                        trunk rerouted
+=================================  =========  =========  ============  =========================
+
+With every net held, 225 of the 231 faults left after 64 iterations were met1
+shorts between a changed net and one of 99 held nets, at the pins of new or
+resized cells (``rebuffer6999``, a ``buf_1``, under ``u_tile1/even_list_valid[5]``).
+Releasing those nets in the same session (special wiring removed, a second
+global route and detailed route) stopped the router on the released nets:
+
+.. code-block:: none
+
+   [ERROR DRT-0218] Guide is not connected to design for net u_tile3/u_scan_odd/_0732_
+
+Holding fewer nets did not help, and the log shows why. In a session read
+from DEF the global route gives guides only to nets without wiring (48,267
+guides in run ``eco-route-trunk``), so no routed net can be ripped up there,
+held or not. In the repair session, read from the database, it gives guides to
+every net (818,122), and the router converged in ten iterations
+(14,756, 3,018, 2,586, 430, 148, 62, 23, 20, 20, 0). That route rewired 1,420
+untouched nets and every one of the 28 trunk nets, whose non-default rule the
+global route dropped:
+
+.. code-block:: none
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_trunk_2_0_net_1
+
+The stage
+---------
+
+The stage now routes the changed nets in the repair session, then puts back
+the trunk's original wiring (the 28 nets with the trunk's non-default rule or
+a clock port) from the patched DEF, which the repair session writes before it
+routes. Every other net with a wire within 0.5 um of a trunk wire on a common
+layer (393 nets), and every net over the antenna ratio, loses its wiring. The
+DEF session holds the rest and routes those, repairs antennas with diodes, and
+the held wiring is written back.
+
+=====================================  ====================  ====================
+Step (run eco-route-odb)               Figure                Time
+=====================================  ====================  ====================
+Repair, resizer's view                 -0.886 to -0.006 ns   501 s
+Changed nets, new nets                 718, 432              -
+Route in the repair session            0 violations, 10 it.  1,957 s with writing
+Trunk restored, nets around it         28, 393               -
+Route of the 393 nets                  0 violations, 17 it.  697 s
+Antenna rounds                         5 nets, then 0        about 5 minutes
+Antenna nets in the final database     53                    -
+=====================================  ====================  ====================
+
+The 53 antenna nets were routed in the repair session, where no antenna check
+runs, and the DEF session held them unchecked. The DEF session now also
+unwires every net over the ratio before it holds the others
+(``ECO_CLEAR_ANTENNA``).
