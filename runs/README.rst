@@ -44,6 +44,14 @@ backend-pass5 (droute)   detail route  -          -          -         -        
 backend-pass5 (signoff)  sign-off      -0.886     -96.7      +0.057    -         0      65,496    backend-pass5.rst
 eco-pass4                ECO repair    -0.321     -1.663     +0.056    -         -      64,889    eco-stage.rst
 eco-pass5                ECO repair    -0.006     -0.006     +0.057    -         -      65,496    eco-stage.rst
+eco-route-all            ECO route     -          -          -         -         231    65,496    eco-route.rst
+eco-route-clock          ECO route     -          -          -         -         329    65,496    eco-route.rst
+eco-route-trunk          ECO route     -          -          -         -         344    65,496    eco-route.rst
+eco-route-free           ECO route     -          -          -         -         538    65,496    eco-route.rst
+eco-route-pins           ECO route     -          -          -         -         392    65,496    eco-route.rst
+eco-route-odb            ECO route     -          -          -         -         0      65,496    eco-route.rst
+eco-route-odb (timing)   sign-off      -9.920     -3,399     -         -         -      65,496    eco-route.rst
+kit-eco-repair           ECO repair    -0.325     -7.974     +0.051    -         -      65,496    eco-route.rst
 =======================  ============  =========  =========  ========  ========  =====  ========  ======================
 
 Overflow is the global placer's final overflow at placement, and the global
@@ -58,6 +66,8 @@ RTL freeze is declared at commit 01a39c3, the merge-step change (run
 the RTL before it. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 runs/signoff.csv holds the figures that ``signoff --record`` wrote for run
-``backend-pass5``. The ECO rows give the resizer's own view after its repair,
-before the stage routes. The TNS of a sign-off row is the sum of the misses that
+``backend-pass5``. The ECO repair rows give the resizer's own view after its repair,
+before the stage routes, and the ECO route rows the router's violations where
+the attempt ended. The timing row of run ``eco-route-odb`` is sign-off's
+timing group alone (``--only timing``) on that database. The TNS of a sign-off row is the sum of the misses that
 the command reports.

@@ -68,4 +68,5 @@ took about 64 minutes, barely less than a full route. ``make signoff`` signs
 off the detailed route for now, and ``make eco`` runs the stage into
 build/final. Holding the trunk and the untouched nets during the route (their
 wires saved and restored, or made special as fixed wiring) and an incremental
-global route are the next steps, and neither was tried.
+global route are the next steps. Both were tried afterwards, and run record
+``eco-route`` gives the results.
