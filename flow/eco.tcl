@@ -95,35 +95,14 @@ proc net_signatures {} {
 }
 set nets_before [net_signatures]
 
-# Antenna repair on routed wires
-# Every placed cell is held while the diodes are legalized, because a cell that moved would
-# keep its old wiring. The route update inside the repair must allow congestion like the
-# global route, or it marks the guides congested and the detailed router refuses them
-# (DRT-0352).
-proc repair_routed_antennas {} {
-    set held {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 20 -allow_congestion
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-}
-
 # Antennas left by the detailed route
-# Diodes go on every net over the ratio, and those nets lose their wiring and are routed
-# with the changed nets, so the old violations cost no routing pass of their own. The
-# repair must come before the parasitics are set up, since its route update would leave
-# the resizer with changes that it has not seen (EST-0104). Later, with changed nets
-# unwired, it would also give them wires made from their old guides.
+# They are only counted here. A repair here runs its own global route, which replaces
+# every net's stored guide, and the detailed router then follows the new guides far from
+# the old wires (run eco-route-odb, -9.92 ns). The ECO route session unwires and repairs the
+# nets over the ratio instead.
 set violations [check_antennas -report_file $report_dir/antenna_input.rpt]
 puts "eco: $violations antenna nets on the routed wires"
-if {$violations > 0} {
-    repair_routed_antennas
-}
+puts "eco: antenna repair left to the DEF session"
 
 # Extracted parasitics
 # Every net is first estimated from placement and then annotated from the extraction, so the
@@ -188,6 +167,12 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# Incremental global route
+# Started after the repair, because an incremental route in memory stops repair_timing
+# (GRT-0703). Every net that loses its wiring below, and every new net, is marked changed, so
+# the global route gives new guides to them alone and the others keep their stored ones.
+global_route -start_incremental
+
 # Wires of the changed nets
 # Their names go to changed_nets.txt for the ECO route (flow/eco_route.py), which holds every
 # other net as fixed metal.
@@ -205,6 +190,9 @@ dict for {name pins} [net_signatures] {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         incr new
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
         continue
     }
     odb::dbWire_destroy $wire
@@ -225,12 +213,11 @@ close $handle
 step_done legalize
 
 # Patched design, and the route of the changed nets
-# The detailed router converges here in about ten iterations, but it also reroutes untouched
-# nets, the clock trunk included, whose global route drops the trunk's non-default rule.
-# patched.def keeps every untouched net's wiring, and flow/eco_splice.py restores the trunk
-# from it.
+# The detailed router converges here, but it also reroutes untouched nets, the clock trunk
+# included. patched.def keeps every untouched net's wiring, and flow/eco_splice.py restores
+# the trunk from it.
 write_def $flow_out/patched.def
-global_route -congestion_iterations 50 -allow_congestion
+global_route -end_incremental -congestion_report_file $report_dir/congestion_inc.rpt
 detailed_route -output_drc $report_dir/route_drc_odb.rpt -droute_end_iter 64 -verbose 1
 write_def $flow_out/routed_odb.def
 step_done write_and_route

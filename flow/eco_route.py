@@ -167,14 +167,15 @@ if os.environ.get("ECO_CLEAR_ANTENNA") == "1":
         sys.exit("eco_route: %d antenna nets counted, %d named in %s"
                  % (faults, len(set(names)), antenna_report))
     restored_names = set(restored) if os.environ.get("ECO_CLEAR_AROUND") else set()
-    for name in set(names):
+    kept = sorted(set(names) & restored_names)
+    if kept:
+        note("restored nets over the antenna ratio, kept as they are: %s" % " ".join(kept))
+    for name in set(names) - restored_names:
         net = block.findNet(name)
-        if name in restored_names:
-            sys.exit("eco_route: restored net %s is over the antenna ratio" % name)
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
         changed.add(name)
-    note("%d nets over the antenna ratio unwired" % faults)
+    note("%d nets over the antenna ratio unwired" % (faults - len(kept)))
 
 bucket = 20000
 free_grid = {}

@@ -102,3 +102,33 @@ The 53 antenna nets were routed in the repair session, where no antenna check
 runs, and the DEF session held them unchecked. The DEF session now also
 unwires every net over the ratio before it holds the others
 (``ECO_CLEAR_ANTENNA``).
+
+Incremental global route
+------------------------
+
+Sign-off's timing group on the result of run ``eco-route-odb`` read -9.92 ns
+at ss with 1,062 endpoints failing. The worst path runs through nets that the
+route had rewired far from their old corridors:
+
+.. code-block:: none
+
+   10  539.2242  4.0364  3.0868  14.1188 ^ u_tile1/u_merge/_06171_/X (sky130_fd_sc_hd__buf_2)
+    1  520.0041  5.5003  4.0766  26.6674 ^ u_tile1/u_merge/_10167_/Y (sky130_fd_sc_hd__a21oi_4)
+
+The repair session's global route, and before it the antenna repair's, gave
+every net a new guide, and the detailed router rerouted untouched nets along
+them. Run ``eco-route-inc`` keeps the stored guides. The antenna repair moved
+to the DEF session, and ``global_route -start_incremental`` follows the
+repair, because with it in memory ``repair_timing`` stopped at once:
+
+.. code-block:: none
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+Every unwired net and every new net (one pin reconnected) is marked changed,
+and ``-end_incremental`` gives guides to those alone (792,290 guides in all,
+most of them stored). Without the antenna diodes the repair made 58 new nets
+instead of 432, and reached -0.019 ns in its own view. The detailed route
+converged in 14 iterations (7,689, 3,139, 2,753, 808, 400, 244, 173, 129,
+121, 105, 76, 24, 24, 0) and still rewired 1,702 untouched nets and the 28
+trunk nets, which the DEF session then restored.
