@@ -51,7 +51,9 @@ eco-route-free           ECO route     -          -          -         -        
 eco-route-pins           ECO route     -          -          -         -         392    65,496    eco-route.rst
 eco-route-odb            ECO route     -          -          -         -         0      65,496    eco-route.rst
 eco-route-odb (timing)   sign-off      -9.920     -3,399     -         -         -      65,496    eco-route.rst
-kit-eco-repair           ECO repair    -0.325     -7.974     +0.051    -         -      65,496    eco-route.rst
+eco-route-inc            ECO repair    -0.019     -0.019     +0.057    -         -      65,496    eco-route.rst
+eco-route-inc (route)    ECO route     -          -          -         -         0      65,496    eco-route.rst
+kit-eco-repair           ECO repair    -0.325     -7.974     +0.051    -         -      65,496    kit-eco.rst
 =======================  ============  =========  =========  ========  ========  =====  ========  ======================
 
 Overflow is the global placer's final overflow at placement, and the global

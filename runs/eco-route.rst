@@ -132,3 +132,24 @@ instead of 432, and reached -0.019 ns in its own view. The detailed route
 converged in 14 iterations (7,689, 3,139, 2,753, 808, 400, 244, 173, 129,
 121, 105, 76, 24, 24, 0) and still rewired 1,702 untouched nets and the 28
 trunk nets, which the DEF session then restored.
+
+The route of the held design on this result had 666 nets to route: 392 around
+the restored trunk, 216 over the antenna ratio (the repair session no longer
+repairs them) and 58 that the repair session's route left without wiring, as
+many as the new nets. One trunk net, ``clk_trunk_2_0_net_1``, was over the
+antenna ratio in the input and is kept as it was. That route fell from
+18,279 violations to 168 in eight iterations and then settled near 90 (91
+after 40 iterations), the same blocking by held wires as in run
+``eco-route-all``, now on the long antenna nets, so it was stopped. Run
+``eco-route-inc`` therefore has no final database and no sign-off. Repairing
+the antennas in the repair session's incremental mode, so that the DEF
+session routes only the 392 nets around the trunk, is the next step.
+
+What stands
+-----------
+
+``make eco`` runs the stage end to end (flow/eco.mk), but on run
+``backend-pass5`` its held-wiring route does not finish, so ``make signoff``
+still signs off the detailed route (``FROZEN`` = backend). Open are the
+result of run ``eco-route-inc`` through the held-wiring route, its extraction
+and sign-off, and then the kit update's ECO on that frozen design.
