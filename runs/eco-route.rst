@@ -140,10 +140,16 @@ many as the new nets. One trunk net, ``clk_trunk_2_0_net_1``, was over the
 antenna ratio in the input and is kept as it was. That route fell from
 18,279 violations to 168 in eight iterations and then settled near 90 (91
 after 40 iterations), the same blocking by held wires as in run
-``eco-route-all``, now on the long antenna nets, so it was stopped. Run
-``eco-route-inc`` therefore has no final database and no sign-off. Repairing
-the antennas in the repair session's incremental mode, so that the DEF
-session routes only the 392 nets around the trunk, is the next step.
+``eco-route-all``, so it was stopped. Left without the antenna nets (450
+nets to route) it settled near 92 as well (9,105, 4,613, 4,012, 1,001, 388,
+182, 145, 120, 111, 106, 95, 93, 92, 92), whereas the 393 nets around the
+trunk alone routed clean in run ``eco-route-odb``. The difference is the 58
+new nets, whose pins sit on new cells under held wires: the incremental global
+route gave them no guide although one pin of each was reconnected, so the
+repair session never routed them. Run ``eco-route-inc`` therefore has no final
+database and no sign-off. Getting the new nets into the incremental route
+(created after ``-start_incremental``, or given guides of their own), and
+repairing the antennas in the repair session, are the next steps.
 
 What stands
 -----------
