@@ -40,7 +40,7 @@ $(ECO_OUT)/input_ff_n40C_1v95.spef: $(ECO_OUT)/input_ss_100C_1v60.spef
 
 # Repair, legalization, route, antenna diodes and fill (final.odb, final.def, final.v)
 $(ECO_OUT)/final.odb: $(foreach corner,$(ECO_CORNERS),$(ECO_OUT)/input_$(corner).spef) \
-        $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_droute.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/npc_padding.tcl \
+        $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_droute.tcl $(ROOT)/flow/eco_hold.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/npc_padding.tcl \
         $(ECO_DONT_USE)
 	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
 	@start=$$(date +%s); cd $(ROOT) && $(ECO_ENV) ECO_INPUT=$(ECO_INPUT) \

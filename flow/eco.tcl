@@ -9,6 +9,10 @@ read_db $eco_input
 setup_design
 set block [ord::get_db_block]
 
+source $flow_dir/eco_droute.tcl
+set report $report_dir/eco.rpt
+file delete -force $report
+
 # Extra don't-use cells
 # A kit update can ban more cells than flow/dont_use.txt lists. ECO_DONT_USE names a file in
 # the same format, and the flow's own list is read again when it is not set.
@@ -94,12 +98,80 @@ proc net_signatures {} {
 }
 set nets_before [net_signatures]
 
+# Antenna diodes
+# repair_antennas reroutes the nets it touches in a global route of its own, which dropped the
+# trunk's non-default rule and then stopped in the maze router (GRT-0183, run eco-route-one).
+# Each gate pin over the ratio gets a diode beside it instead, placed on its cell and legalized
+# with the cells that are kept locked. The nets that gain a diode lose their wiring and are
+# routed again like the changed nets. A trunk net among them loses its non-default rule, without
+# which the incremental route stopped the same way.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+proc violating_pins {report_file} {
+    set pins {}
+    set pin ""
+    set handle [open $report_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[string match "*(VIOLATED)*" $line] && $pin ne ""} {
+            dict set pins $pin 1
+        }
+    }
+    close $handle
+    return [dict keys $pins]
+}
+# Diodes for the pins (names inst/pin), tagged; returns the nets that gain one, by name. A pin
+# whose cell the repair removed is skipped and counted in the report.
+proc place_diodes {pins tag} {
+    set block [ord::get_db_block]
+    set diode_nets [dict create]
+    set count 0
+    set skipped 0
+    foreach pin $pins {
+        set split [string last "/" $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set net NULL
+        if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+            if {$iterm ne "NULL"} { set net [$iterm getNet] }
+        }
+        if {$net eq "NULL"} {
+            incr skipped
+            continue
+        }
+        set diode [odb::dbInst_create $block $::diode_master eco_antenna_${tag}_$count]
+        incr count
+        lassign [$inst getLocation] x y
+        $diode setOrient [$inst getOrient]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        dict set diode_nets [$net getName] $net
+    }
+    set handle [open $::report_dir/eco.rpt a]
+    puts $handle "diodes $tag: $count on [dict size $diode_nets] nets, $skipped pins without their cell"
+    close $handle
+    return $diode_nets
+}
+# A diode net's non-default rule is cleared; returns how many were.
+proc clear_rules {diode_nets} {
+    set cleared 0
+    dict for {name net} $diode_nets {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
 # Antennas left by the detailed route
-# They are only counted here. A repair before the incremental route runs a global route of
-# its own, which replaces every net's stored guide (run eco-route-odb, -9.92 ns), so the
-# antenna repair follows the ECO's route below.
+# They get their diodes after the repair and are routed with the changed nets. A repair before
+# the incremental route runs a global route of its own, which replaces every net's stored guide
+# (run eco-route-odb, -9.92 ns), so repair_antennas is not used here.
 set violations [check_antennas -report_file $report_dir/antenna_input.rpt]
-puts "eco: $violations antenna nets on the routed wires"
+set input_antenna_pins [violating_pins $report_dir/antenna_input.rpt]
+puts "eco: $violations antenna nets on the routed wires, [llength $input_antenna_pins] pins"
 
 # Extracted parasitics
 # Every net is first estimated from placement and then annotated from the extraction, so the
@@ -115,8 +187,6 @@ foreach corner [list $slow_corner $fast_corner] {
 # that sign-off picks from extracted clock arrivals.
 read_constraints
 
-set report $report_dir/eco.rpt
-file delete -force $report
 proc report_figures {title} {
     set report $::report_dir/eco.rpt
     set_case_analysis 0 [get_ports scan_en]
@@ -151,6 +221,10 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 step_done repair
 report_figures "after the repair, changed nets estimated"
+
+# Diodes for the antennas of the input
+set input_diode_nets [place_diodes $input_antenna_pins input]
+set input_rules [clear_rules $input_diode_nets]
 
 # Legalization of new and resized cells only
 set locked {}
@@ -212,7 +286,7 @@ foreach inst $locked {
 }
 check_placement
 set handle [open $report a]
-puts $handle "changed nets rerouted $changed, new nets $new, antenna nets $violations, cells kept in place [llength $locked]"
+puts $handle "changed nets rerouted $changed, new nets $new, antenna nets $violations, non-default rule cleared on $input_rules, cells kept in place [llength $locked]"
 close $handle
 step_done legalize
 
@@ -221,32 +295,8 @@ step_done legalize
 # router then works from every net's guide, so untouched nets that it moves stay in their
 # corridors.
 global_route -end_incremental -congestion_report_file $report_dir/congestion_inc.rpt
-source $flow_dir/eco_droute.tcl
 route_and_count eco
 step_done route
-
-# Antenna diodes
-# repair_antennas reroutes the nets it touches in a global route of its own, which dropped the
-# trunk's non-default rule and then stopped in the maze router (GRT-0183, run eco-route-one).
-# Each gate pin over the ratio gets a diode beside it instead, legalized with every other cell
-# locked. The nets that gain a diode lose their wiring and are routed again like the changed
-# nets. A trunk net among them loses its non-default rule, without which the incremental route
-# stopped the same way.
-set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-proc violating_pins {report_file} {
-    set pins {}
-    set pin ""
-    set handle [open $report_file]
-    foreach line [split [read $handle] "\n"] {
-        if {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
-            set pin $name
-        } elseif {[string match "*(VIOLATED)*" $line] && $pin ne ""} {
-            dict set pins $pin 1
-        }
-    }
-    close $handle
-    return [dict keys $pins]
-}
 
 for {set round 1} {$round <= 3} {incr round} {
     set antenna_report $report_dir/antenna_eco_$round.rpt
@@ -262,28 +312,10 @@ for {set round 1} {$round <= 3} {incr round} {
     }
 
     global_route -start_incremental
-    set diodes [dict create]
-    set diode_nets [dict create]
-    foreach pin $pins {
-        set split [string last "/" $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} {
-            puts "eco: no instance for antenna pin $pin"
-            exit 1
-        }
-        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-        set diode [odb::dbInst_create $block $diode_master eco_antenna_${round}_[dict size $diodes]]
-        lassign [$inst getLocation] x y
-        $diode setOrient [$inst getOrient]
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        [$diode findITerm DIODE] connect $net
-        dict set diodes [$diode getName] 1
-        dict set diode_nets [$net getName] $net
-    }
+    set diode_nets [place_diodes $pins $round]
     set held {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $diodes [$inst getName]]} continue
+        if {[$inst getPlacementStatus] ne "PLACED" || [string match "eco_antenna_${round}_*" [$inst getName]]} continue
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
@@ -292,16 +324,12 @@ for {set round 1} {$round <= 3} {incr round} {
         $inst setPlacementStatus PLACED
     }
     check_placement
-    set cleared_rules 0
+    set cleared_rules [clear_rules $diode_nets]
     dict for {name net} $diode_nets {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            $net setNonDefaultRule NULL
-            incr cleared_rules
-        }
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     set handle [open $report a]
-    puts $handle "antenna round $round: [dict size $diodes] diodes on [dict size $diode_nets] nets, non-default rule cleared on $cleared_rules"
+    puts $handle "antenna round $round: non-default rule cleared on $cleared_rules"
     close $handle
     global_route -end_incremental
     route_and_count antenna_$round

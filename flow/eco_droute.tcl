@@ -1,7 +1,10 @@
-# Detailed route of an ECO step, stopped when violations remain
+# Detailed route of an ECO step, with the clock trunk held, stopped when violations remain
+source [file join [file dirname [info script]] eco_hold.tcl]
 proc route_and_count {tag} {
     set drc_report $::report_dir/route_drc_$tag.rpt
+    hold_trunk
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    release_trunk
     set faults 0
     if {[file exists $drc_report]} {
         set handle [open $drc_report]
