@@ -84,3 +84,20 @@ $(ECO2_OUT)/final.gds: $(ECO_OUT)/final.gds
 $(ECO2_OUT)/reports/routed.png: $(ECO2_OUT)/final.gds $(ROOT)/flow/routed_image.py
 	$(MAKE) --no-print-directory $@ $(ECO2_VARS)
 endif
+
+# Self-test of the trunk hold on the ECO's input database
+# The hold must give back every trunk wire unchanged, and must stop when one was replaced.
+.PHONY: eco-hold-selftest
+eco-hold-selftest: $(ECO_INPUT)
+	@mkdir -p $(ECO_OUT)/hold_selftest
+	cd $(ROOT) && HOLD_DATABASE=$(ECO_INPUT) HOLD_CASE=unchanged openroad -exit -no_init -no_splash -threads 1 \
+	    flow/eco_hold_selftest.tcl >$(ECO_OUT)/hold_selftest/unchanged.log 2>&1 \
+	    || { echo "eco-hold-selftest: FAIL, the unchanged trunk did not pass"; tail -3 $(ECO_OUT)/hold_selftest/unchanged.log; exit 1; }
+	grep -q "^eco-hold-selftest: released unchanged" $(ECO_OUT)/hold_selftest/unchanged.log
+	@echo "eco-hold-selftest: $$(grep -m1 'trunk nets held' $(ECO_OUT)/hold_selftest/unchanged.log), given back unchanged"
+	cd $(ROOT) && if HOLD_DATABASE=$(ECO_INPUT) HOLD_CASE=replaced openroad -exit -no_init -no_splash -threads 1 \
+	    flow/eco_hold_selftest.tcl >$(ECO_OUT)/hold_selftest/replaced.log 2>&1; then \
+	    echo "eco-hold-selftest: FAIL, a replaced trunk wire passed"; exit 1; fi
+	grep -q "^eco: trunk wiring changed on " $(ECO_OUT)/hold_selftest/replaced.log
+	@echo "eco-hold-selftest: replaced wire stopped the release: $$(grep -m1 '^eco: trunk wiring changed' $(ECO_OUT)/hold_selftest/replaced.log)"
+	@echo "eco-hold-selftest: passed"
