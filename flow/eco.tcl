@@ -125,6 +125,7 @@ proc violating_pins {report_file} {
 proc place_diodes {pins tag} {
     set block [ord::get_db_block]
     set diode_nets [dict create]
+    set ::new_diodes [dict create]
     set count 0
     set skipped 0
     foreach pin $pins {
@@ -139,13 +140,17 @@ proc place_diodes {pins tag} {
             incr skipped
             continue
         }
-        set diode [odb::dbInst_create $block $::diode_master eco_antenna_${tag}_$count]
+        # A second pass finds the first one's diodes under the same names.
+        set index $count
+        while {[$block findInst eco_antenna_${tag}_$index] ne "NULL"} { incr index 1000 }
+        set diode [odb::dbInst_create $block $::diode_master eco_antenna_${tag}_$index]
         incr count
         lassign [$inst getLocation] x y
         $diode setOrient [$inst getOrient]
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
         [$diode findITerm DIODE] connect $net
+        dict set ::new_diodes [$diode getName] 1
         dict set diode_nets [$net getName] $net
     }
     set handle [open $::report_dir/eco.rpt a]
@@ -214,11 +219,116 @@ proc step_done {step} {
 step_done read
 
 # Repair
+# repair_timing switches the estimator to detailed-routing parasitics whenever every net has
+# wiring (design_is_routed), and its buffering then builds each net from the global router's
+# routes, which this session has not made: on the first pass's result, where repair_design
+# added no buffer, it stopped with a segmentation fault in GlobalRouter::getPinGridPositions
+# (run eco-hold2a). The repair keeps the placement estimate for the nets it changes, as on
+# the first pass, by answering that question with no around its two calls.
+proc repair_timing_estimated {args} {
+    rename ::design_is_routed ::design_is_routed_kit
+    proc ::design_is_routed {args} { return 0 }
+    set status [catch {uplevel 1 [list repair_timing {*}$args]} result]
+    rename ::design_is_routed {}
+    rename ::design_is_routed_kit ::design_is_routed
+    if {$status} { error $result }
+    return $result
+}
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 1000
+repair_timing_estimated -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 1000
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+repair_timing_estimated -hold -hold_margin 0.05 -max_buffer_percent 2
+
+# Drivers of the slew and capacitance misses that remain
+# repair_design judges a net by its placement estimate, and on a net whose extracted wiring
+# is longer it finds the miss but changes nothing (run eco-hold2b: 7 slew and 5 capacitance
+# misses found, none repaired). The driver of each pin that the extracted view still reads
+# over its limit is sized up one drive step at a time, among the sizes of its cell that are
+# not don't-use; a driver at its largest size gets a buf_8 beside it that takes over the net.
+# Three rounds at most.
+proc electrical_violators {} {
+    set pins [dict create]
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -digits 3 }
+    foreach line [split $text "\n"] {
+        if {[string match "*(VIOLATED)*" $line]} { dict set pins [lindex $line 0] 1 }
+    }
+    return [dict keys $pins]
+}
+# The driving instance and its output pin (database names) of the net on a pin (timing name)
+proc driver_of {pin_name} {
+    set block [ord::get_db_block]
+    set pin_name [string map {[ \\[ ] \\]} $pin_name]
+    set split [string last "/" $pin_name]
+    if {$split < 0} { return {} }
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} { return {} }
+    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return {} }
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            return [list [$other getInst] "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+        }
+    }
+    return {}
+}
+proc bigger_master {master dont_use} {
+    if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> base drive]} { return NULL }
+    foreach size {1 2 3 4 6 8 12 16} {
+        if {$size <= $drive} continue
+        set name ${base}_$size
+        set candidate [[ord::get_db] findMaster $name]
+        if {$candidate eq "NULL"} continue
+        set banned 0
+        foreach pattern $dont_use {
+            if {[string match $pattern $name]} { set banned 1 }
+        }
+        if {!$banned} { return $candidate }
+    }
+    return NULL
+}
+set flow_dont_use {}
+set list_file [open $flow_dir/dont_use.txt]
+foreach line [split [read $list_file] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} { lappend flow_dont_use $line }
+}
+close $list_file
+set sized_up 0
+set buffered 0
+set_case_analysis 0 [get_ports scan_en]
+for {set step 1} {$step <= 3} {incr step} {
+    set drivers [dict create]
+    foreach pin [electrical_violators] {
+        set driver [driver_of $pin]
+        if {[llength $driver] == 2} { dict set drivers [lindex $driver 1] [lindex $driver 0] }
+    }
+    if {[dict size $drivers] == 0} break
+    set changed_here 0
+    dict for {pin inst} $drivers {
+        set name [$inst getName]
+        set master [bigger_master [$inst getMaster] [concat $flow_dont_use $extra_dont_use]]
+        if {$master ne "NULL"} {
+            puts "eco: $name [[$inst getMaster] getName] to [$master getName] for its slew or capacitance"
+            replace_cell $name [$master getName]
+            incr sized_up
+            incr changed_here
+        } elseif {[string match "sky130_fd_sc_hd__*" [[$inst getMaster] getName]]} {
+            lassign [$inst getLocation] x y
+            set net [get_nets -of_objects [get_pins $pin]]
+            puts "eco: buf_8 after $pin ([[$inst getMaster] getName]) for its slew or capacitance"
+            insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__buf_8 \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_electrical
+            incr buffered
+            incr changed_here
+        }
+    }
+    if {$changed_here == 0} break
+}
+unset_case_analysis [get_ports scan_en]
+set handle [open $report a]
+puts $handle "drivers sized up for slew or capacitance: $sized_up, buffers after drivers at their largest size: $buffered"
+close $handle
 step_done repair
 report_figures "after the repair, changed nets estimated"
 
@@ -315,7 +425,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set diode_nets [place_diodes $pins $round]
     set held {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [string match "eco_antenna_${round}_*" [$inst getName]]} continue
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $new_diodes [$inst getName]]} continue
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }

@@ -1,16 +1,18 @@
 include = ["signoff/palpa_rrg.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
-# The frozen design that the ECO starts from, as make passes it (-D frozen=...)
+# The frozen design that the ECO starts from, and the ECO'd design, as make passes them
+# (-D frozen=..., -D eco=...)
 [vars]
-frozen = "build/backend"
+frozen = "build/final2"
+eco = "build/eco2"
 
 # The ECO starts from the frozen routed database and keeps the frozen synthesized netlist, so
 # equivalence is judged against the same reference.
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/eco2/final.odb"
-gds = "build/eco2/final.gds"
+odb = "$eco/final.odb"
+gds = "$eco/final.gds"
 
 # Kit update, in the copy that make kit-update writes: Liberty without the banned cells, so that
 # a banned instance cannot link, and extraction rules with met1 to met3 capacitance times 1.1
