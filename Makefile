@@ -3,9 +3,9 @@
 ROOT  := $(abspath .)
 BUILD := build
 
-# The frozen design: the detailed route (backend). The ECO passes on it (final, then final2)
-# are written, but the first one's route broke the clock trunk (run eco-frozen).
-FROZEN := backend
+# The frozen design: the second ECO pass (final2) on the first (final), which repairs the
+# detailed route (backend) of the frozen RTL (runs eco-hold and eco-hold2).
+FROZEN := final2
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:

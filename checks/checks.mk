@@ -11,7 +11,7 @@ CHECKS_CELLS := $(CHECKS_KIT)/sky130_fd_sc_hd/verilog/primitives.v $(CHECKS_KIT)
 CHECKS_IVERILOG := iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1
 CHECKS_OPENROAD := openroad -exit -no_init -no_splash -threads 4
 
-FROZEN ?= backend
+FROZEN ?= final2
 SCAN_NETLIST ?= $(BUILD)/$(FROZEN)/final.v
 RESET_NETLIST ?=
 RESET_RTL_ROOT ?= $(ROOT)

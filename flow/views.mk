@@ -5,7 +5,7 @@ ROOT ?= $(abspath .)
 BUILD ?= build
 # FROZEN names the folder of the frozen design: backend (the detailed route), or final and final2
 # (the two ECO passes).
-FROZEN ?= backend
+FROZEN ?= final2
 VIEWS_ODB ?= $(ROOT)/$(BUILD)/$(FROZEN)/final.odb
 VIEWS_GDS ?= $(ROOT)/$(BUILD)/$(FROZEN)/final.gds
 VIEWS_OUT ?= $(ROOT)/$(BUILD)/views

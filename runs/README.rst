@@ -61,6 +61,16 @@ eco-frozen (sign.)       sign-off      -          -          -         -        
 kit-eco-repair           ECO repair    -0.325     -7.974     +0.051    -         -      65,496    kit-eco.rst
 sram-tiles-base          global route  -0.923     -37.3      -         0         -      65,496    sram-over-tiles.rst
 sram-tiles-over          global route  -0.440     -12.4      -         0         -      65,496    sram-over-tiles.rst
+eco-hold                 ECO repair    -0.019     -0.019     +0.057    -         -      65,496    eco-route.rst
+eco-hold (route)         ECO route     -          -          -         -         0      65,496    eco-route.rst
+eco-hold (sign.)         sign-off      -0.464     -8.085     +0.050    -         0      65,496    eco-route.rst
+eco-hold2a               ECO repair    -          -          -         -         -      65,496    eco-route.rst
+eco-hold2b               ECO repair    -0.116     -0.116     +0.050    -         -      65,496    eco-route.rst
+eco-hold2                ECO repair    -0.116     -0.116     +0.050    -         -      65,496    eco-route.rst
+eco-hold2 (route)        ECO route     -          -          -         -         0      65,496    eco-route.rst
+eco-hold2 (sign.)        sign-off      -0.324     -4.014     +0.050    -         0      65,496    eco-route.rst
+kit-eco-hold             ECO repair    -0.325     -8.189     +0.051    -         -      65,496    kit-eco.rst
+kit-eco-hold (sign.)     sign-off      -0.563     -51.72     +0.041    -         0      65,496    kit-eco.rst
 =======================  ============  =========  =========  ========  ========  =====  ========  ======================
 
 Overflow is the global placer's final overflow at placement, and the global
@@ -75,7 +85,7 @@ RTL freeze is declared at commit 01a39c3, the merge-step change (run
 the RTL before it. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 runs/signoff.csv holds the figures that ``signoff --record`` wrote for run
-``backend-pass5``. The ECO repair rows give the resizer's own view after its repair,
+``eco-hold2``, the frozen design (before it, run ``backend-pass5``). The ECO repair rows give the resizer's own view after its repair,
 before the stage routes, and the ECO route rows the router's violations where
 the attempt ended. The timing row of run ``eco-route-odb`` is sign-off's
 timing group alone (``--only timing``) on that database. The TNS of a sign-off row is the sum of the misses that

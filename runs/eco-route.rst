@@ -324,17 +324,168 @@ step is to hold the trunk so through every detailed route of the repair
 session, and to give the trunk nets over the antenna ratio their diodes
 without rerouting the rest of the trunk.
 
+Run ``eco-hold``: the trunk held in the stage
+---------------------------------------------
+
+flow/eco_hold.tcl now holds the trunk through every detailed route of the
+stage (``route_and_count`` in flow/eco_droute.tcl): before the route each
+wired trunk net, a net with a non-default rule or a clock net with a port,
+has its wire detached and kept, its shapes copied into a special wire
+(segments as COREWIRE, vias as they were), its guides cleared and the net
+made special; after the route the copy is removed and the kept wire attached
+again, and a trunk net whose wiring then differs stops the stage. ``make
+eco-hold-selftest`` runs the hold on the stage's input and must give every
+trunk wire back unchanged (29 nets, 2,118 shapes on run ``backend-pass5``),
+and must stop when one held wire was replaced (it stops on ``clk``).
+
+The input's antenna nets now get their diodes right after the repair and are
+routed with the changed nets, so the diode rounds only take what the route
+itself adds. Run ``eco-hold`` is the stage on run ``backend-pass5``
+(build/final), at six threads:
+
+=====================================  ==========================  =========
+Step (run eco-hold)                    Figure                      Time
+=====================================  ==========================  =========
+Repair, resizer's view                 -0.886 to -0.019 ns,        260 s
+                                       slew 95 to 2, capacitance
+                                       11 to 0
+Diodes for the input's antennas        268 on 223 nets, the rule   -
+                                       cleared on 1 trunk net
+Changed nets, new nets                 943, 58                     -
+Route, 28 trunk nets held              0 violations, trunk given   1,672 s
+                                       back unchanged
+Antenna round 1                        24 nets, 26 diodes          about 9 min
+Antenna round 2                        2 nets, 2 diodes            about 9 min
+Antenna round 3                        1 net, 1 diode              about 9 min
+Final database                         0 antenna nets, 0 nets      3,703 s in all
+                                       without wiring
+=====================================  ==========================  =========
+
+The stage's report (reports/eco.rpt) of this run was deleted when a later
+make call started the stage again by mistake on a changed script; the
+figures above were read from it while the run went on, and the other
+reports of the run are kept.
+
+``signoff run`` on build/final (``-D final=build/final``, no ``--record``):
+
+.. code-block:: none
+
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  antenna      1 of 2 items passed
+         fail pending/nets: nothing fails under the pending row palpa_rrg:antenna:nets: remove the row
+   OPEN  electrical   15 of 19 items passed
+         fail slew/func/ss_100C_1v60: 2 pins over; worst u_tile1/u_scan_even/port0_wdata[12]$_DFF_P_/SCD 1.685 ns (at most 1.5), ...
+         fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_tile2/u_merge/_07680_/Y 134.2 fF (at most 132.8)
+   OPEN  slack        44 of 45 items passed
+         fail setup/func/ss_100C_1v60: -0.46439 ns (at least 0), u_tile1/u_merge/candidate[48]$_DFF_P_/Q to
+              u_tile1/u_merge/candidate[61]$_DFF_P_/D; 83 of 28122 endpoints miss, by 8.085 ns in all
+   figures: ... setup_slack_ns=-0.46439 hold_slack_ns=0.050172 ... power_mw=156.34
+
+The clock trunk is whole (no open, LVS clean), DRC is clean and no net is
+over the antenna ratio. The stage's own extraction (reports
+eco_final_ss_100C_1v60.rpt) read the same setup figures as sign-off, -0.464
+ns, 83 endpoints and -8.085 ns in all, so the second pass repairs against
+sign-off's view. The worst path ends in a merge-engine gate driving a 158 fF
+net (``u_tile1/u_merge/_08508_``, a221o_4, 1.21 ns), a net that the repair
+had estimated from placement.
+
+Second pass (runs ``eco-hold2a``, ``eco-hold2b``, ``eco-hold2``)
+-----------------------------------------------------------------
+
+The second pass runs the same stage on run ``eco-hold``'s database
+(build/final2), so that the repair starts from extracted values of the nets
+that the first pass changed. It took three starts:
+
+- Run ``eco-hold2a`` stopped in ``repair_timing`` with a segmentation fault:
+
+  .. code-block:: none
+
+     [INFO RSZ-0099] Repairing 119 out of 119 (100.00%) violating endpoints...
+     Signal 11 received
+      2# grt::GlobalRouter::getPinGridPositions(odb::dbNet*) in /usr/local/bin/openroad.bin
+      3# rsz::Resizer::makeBufferedNetGroute(sta::Pin const*, sta::Scene const*) in /usr/local/bin/openroad.bin
+      5# rsz::Rebuffer::rebufferPin(sta::Pin const*) in /usr/local/bin/openroad.bin
+
+  ``repair_timing`` switches the estimator to detailed-routing parasitics
+  when ``design_is_routed`` answers yes, and its buffering then builds each
+  net from the global router's routes, which this session has not made. On
+  the first pass, ``repair_design`` had added buffers before it, so some
+  nets had no wiring and the question was answered no. The stage now answers
+  no around its two ``repair_timing`` calls, so both passes estimate the nets
+  they change from placement.
+- Run ``eco-hold2b`` repaired to -0.116 ns in its own view (one endpoint),
+  but ``repair_design`` found 7 slew and 5 capacitance misses on extracted
+  nets and changed nothing, because it judges a net by its placement
+  estimate. The run was stopped in its route. The stage now sizes up the
+  driver of each pin that the extracted view still reads over its limit,
+  among the sizes of its cell that are not don't-use, or, with the driver at
+  its largest size, puts a buf_8 beside it that takes over the net (three
+  rounds at most). A session on run ``eco-hold``'s database with its
+  extracted parasitics showed both remaining misses driven by cells at their
+  largest size (sdfxtp_4 and o2111ai_4), and the two buffers cleared them in
+  the estimate.
+- A start that routed with those two buffers stopped in its first diode
+  round: the diode names of the first pass were taken (``dbInst_create``
+  returned NULL). Diodes now get the next free name, and the diode round
+  unlocks only the diodes it has just placed.
+
+Run ``eco-hold2`` (build/final2), at six threads, from run ``eco-hold``'s
+database and the stage of commit 5069d67:
+
+=====================================  ==========================  =========
+Step (run eco-hold2)                   Figure                      Time
+=====================================  ==========================  =========
+Before the repair, extracted           -0.464 ns (TNS -8.09), 2    82 s
+                                       slew, 1 capacitance
+Repair, resizer's view                 -0.116 ns (1 endpoint),     99 s
+                                       0 slew, 0 capacitance; two
+                                       buf_8 after drivers at
+                                       their largest size
+Changed nets, new nets                 286, 22                     18 s
+Route, 28 trunk nets held              0 violations, trunk given   881 s
+                                       back unchanged
+Antenna rounds                         3 nets, 4 diodes; then 0    490 s
+Final database                         0 antenna nets, 0 nets      1,589 s in all
+                                       without wiring
+=====================================  ==========================  =========
+
+Sign-off of run ``eco-hold2`` (``signoff run signoff/palpa_rrg.toml -D
+final=build/final2 --record``; runs/signoff.csv holds its figures):
+
+.. code-block:: none
+
+   slack       open  setup/func/ss_100C_1v60: -0.32431 ns (at least 0), u_tile1/u_merge/candidate[48]$_DFF_P_/Q to
+                     u_tile1/u_merge/candidate[61]$_DFF_P_/D; 44 of 28122 endpoints miss, by 4.014 ns in all
+   slack       pass  hold/func/ff_n40C_1v95: 0.05026 ns; setup/shift/ss_100C_1v60 output: 2.7968 ns, scan_en to scan_out[8]
+   electrical  fail  pending/*: nothing fails under the pending row palpa_rrg:electrical: remove the row
+   antenna     fail  pending/nets: nothing fails under the pending row palpa_rrg:antenna:nets: remove the row
+   routing, lvs, drc, clocks, ir, power, equiv, rtl, gatesim, crossings: pass
+   figures: setup_slack_ns=-0.324308 hold_slack_ns=0.05026 power_mw=156.34 clock_skew_ns=0.757 ir_drop_pct=0.4525
+
+The two pending rows that nothing fails any more were removed. Setup is the
+only sign-off miss. The worst path is the same merge step as on the first
+pass: the launch flop's output drives 0.22 pF (1.45 ns) and the last gate,
+an a221o_4, drives 0.158 pF (1.14 ns) across tile 1's spread, and launch and
+capture hang on different taps of the trunk. The repair's own view again
+read better than the extraction (-0.116 against -0.324 ns): the nets it
+changes are estimated from placement, and their routes in the congested,
+routed design are longer.
+
 What stands
 -----------
 
-``make eco`` runs the one-session stage (flow/eco.mk), and a second pass on
-its result (build/final2) and the kit update's two passes (build/eco, then
-build/eco2) are written on the same stage but have not run. Because the
-stage's result of run ``eco-frozen`` has an open clock trunk, ``make signoff``
-still signs off the detailed route (``FROZEN`` = backend). The closest ECO
-result so far is run ``eco-route-renet`` (-0.507 ns and one capacitance miss
-at sign-off), but it fails DRC, LVS and routing on 15 shorts from the
-held-wiring route and leaves one trunk net over the antenna ratio, and its
-flat database cannot carry a second repair. Open are the held trunk in the one-session
-stage (tried on its own, see run ``eco-frozen``), then the second pass, its
-sign-off, and the kit update's ECO on that frozen design.
+``make eco`` runs the one-session stage on the detailed route into
+build/final (run ``eco-hold``), and a second pass on its result into
+build/final2 (run ``eco-hold2``), which is the frozen design that ``make
+signoff`` signs off (``FROZEN`` = final2). The clock trunk is held through
+every route, the input's antennas are repaired in the first route, and both
+passes end DRC, LVS, routing and antenna clean at sign-off. Setup at ss is
+open at -0.324 ns (44 endpoints). Run ``eco-hold`` was made by the stage of
+commit d849c41 and run ``eco-hold2`` by that of commit 5069d67; the later
+stage adds the slew and capacitance step, which on a rebuild of the first
+pass would act on its two slew misses, so a clean rebuild's first pass is
+not the same database as run ``eco-hold``. A third pass, or a repair whose
+estimate of changed nets is calibrated against the extraction, is the next
+step; neither has run.

@@ -62,3 +62,58 @@ it changes about three times as many nets as the closure ECO. Started from a
 frozen design closed at the kit's capacitance, with the 0.37 ns margin that
 the update costs, it would have far less to do. The ECO's route, its
 sign-off, its views and its condition checks have not run on a result.
+
+Run ``kit-eco-hold``: the stage routed with the kit update
+-----------------------------------------------------------
+
+Run ``kit-eco-hold`` ran the whole stage once with the kit update on run
+``backend-pass5`` (build/eco at the time), with the trunk held through every
+route (run record ``eco-route``, run ``eco-hold``). It started from the
+detailed route, not from a closed frozen design, so it carries the closure
+misses as well as the update's, and it was run to try the stage's route and
+the ECO sign-off configuration on a real result.
+
+=====================================  ==========================  =========
+Step (run kit-eco-hold, stage report)  Figure                      Time
+=====================================  ==========================  =========
+Before the repair, extracted           -1.255 ns (TNS -269.2),     96 s
+                                       201 slew, 20 capacitance
+After the repair, resizer's view       -0.325 ns (TNS -8.19),      829 s
+                                       3 slew, 1 capacitance,
+                                       hold +0.051 ns
+Diodes for the input's antennas        268 on 223 nets             -
+Changed nets, new nets                 2,399, 158                  22 s
+Route, 28 trunk nets held              0 violations                2,137 s
+Antenna rounds                         45 nets, then 4, then 0     1,866 s
+Final database                         0 antenna nets, 0 nets      4,961 s in all
+                                       without wiring
+=====================================  ==========================  =========
+
+``signoff run signoff/palpa_rrg_eco.toml -D frozen=build/backend -D
+eco=build/eco`` (no ``--record``), with the kit update's Liberty and
+extraction rules at every corner:
+
+.. code-block:: none
+
+   PASS  antenna      1 of 1 items passed
+   FAIL  electrical   15 of 19 items passed
+         fail slew/func/ss_100C_1v60: 17 pins over; worst u_tile1/u_merge/_07423_/A 2.025 ns (at most 1.5), ...
+         fail capacitance/func/ss_100C_1v60: 5 pins over; worst rebuffer7006/X 261.3 fF (at most 198.7), ...
+   FAIL  slack        44 of 45 items passed
+         fail setup/func/ss_100C_1v60: -0.56277 ns (at least 0), u_tile2/u_merge/g_entry[2].entry[31]$_DFF_P_/Q to
+              u_tile2/u_merge/candidate[42]$_DFF_P_/D; 284 of 28122 endpoints miss, by 51.72 ns in all
+   PASS  corners      17 of 17 items passed
+   PASS  frozen       2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   figures: ... setup_slack_ns=-0.56277 hold_slack_ns=0.040524 ... power_mw=157.46 ... eco_changed_cells_pct=1.1928
+   SIGNOFF FAIL palpa_rrg_eco (not signed off): 28 passed; failed: slack, electrical, record
+
+The route is clean and whole (routing, LVS, DRC and antenna pass), the
+frozen check passes, and 1.19% of the standard cells changed. Setup and
+electrical fail as on the first closure pass: the repair estimates the nets
+it changes from placement. The record item fails because the run was not
+recorded. The kit ECO that counts starts from the closed frozen design
+(``FROZEN`` in the Makefile) and takes a second pass, as the closure does.

@@ -4,7 +4,7 @@ design = "design.json"
 # The detailed route writes its views to build/backend, and the two ECO passes that repair it
 # to build/final and build/final2. make signoff passes the frozen one as -D final=...
 [vars]
-final = "build/backend"
+final = "build/final2"
 
 [files]
 synth = "build/flow/1_synth.v"
