@@ -117,3 +117,36 @@ electrical fail as on the first closure pass: the repair estimates the nets
 it changes from placement. The record item fails because the run was not
 recorded. The kit ECO that counts starts from the closed frozen design
 (``FROZEN`` in the Makefile) and takes a second pass, as the closure does.
+
+Run ``kit-eco-frozen``: the kit ECO on the frozen design
+--------------------------------------------------------
+
+``make kit-eco`` with ``FROZEN`` = final2 started the kit ECO's first pass on
+run ``eco-hold2`` (build/eco, stage of commit 5069d67).
+
+Measure first: the frozen design extracted with the update's rules and timed
+before any change (stage reports eco_input_<corner>.rpt, func mode):
+
+===========================  ====================  ====================
+Figure                       ss_100C_1v60          ff_n40C_1v95
+===========================  ====================  ====================
+Setup WNS                    -0.684 ns             +3.944 ns
+Setup TNS                    -73.5 ns              0
+Setup endpoints failing      375                   0
+Hold WNS                     +0.216 ns             +0.041 ns
+Slew, capacitance misses     6, 1                  0, 0
+===========================  ====================  ====================
+
+Against the kit's own rules the same database signs off at -0.324 ns on 44
+endpoints, so the update costs 0.36 ns on the frozen design, as it cost
+0.37 ns on the detailed route.
+
+=====================================  ==========================  =========
+Step (run kit-eco-frozen)              Figure                      Time
+=====================================  ==========================  =========
+Repair, resizer's view                 -0.684 to -0.209 ns (TNS    599 s
+                                       -1.64), slew 6 to 0,
+                                       capacitance 1 to 0, hold
+                                       +0.059 ns
+Changed nets, new nets                 2,141, 161                  21 s
+=====================================  ==========================  =========
