@@ -71,6 +71,7 @@ eco-hold2 (route)        ECO route     -          -          -         -        
 eco-hold2 (sign.)        sign-off      -0.324     -4.014     +0.050    -         0      65,496    eco-route.rst
 kit-eco-hold             ECO repair    -0.325     -8.189     +0.051    -         -      65,496    kit-eco.rst
 kit-eco-hold (sign.)     sign-off      -0.563     -51.72     +0.041    -         0      65,496    kit-eco.rst
+kit-eco-frozen           ECO repair    -0.209     -1.642     +0.059    -         -      65,496    kit-eco.rst
 =======================  ============  =========  =========  ========  ========  =====  ========  ======================
 
 Overflow is the global placer's final overflow at placement, and the global
