@@ -149,4 +149,15 @@ Repair, resizer's view                 -0.684 to -0.209 ns (TNS    599 s
                                        capacitance 1 to 0, hold
                                        +0.059 ns
 Changed nets, new nets                 2,141, 161                  21 s
+Route, 28 trunk nets held              0 violations, trunk given   2,722 s
+                                       back unchanged
+Antenna round 1                        21 nets, 28 diodes, routed  about 8 min
+                                       to 0 violations
+Antenna round 2                        3 nets, 4 diodes; stopped   -
+                                       in its route
 =====================================  ==========================  =========
+
+The run was stopped in its second diode round, so that the session could
+land on time, and it wrote no database. It has no extraction, sign-off,
+second pass, views or condition checks. Its route reached 0 violations with
+the trunk unchanged, as on the frozen design's two passes.
