@@ -13,8 +13,18 @@ ECO_RCX_MAX ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.
 ECO_RCX_MIN ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 # ECO_LAYER_RC names a copy of the platform's setRC.tcl with the kit update's layer values.
 ECO_LAYER_RC ?=
+# ECO_WIRE_SCALE: capacitance and resistance factors on the estimate of the nets that the repair
+# changes, and ECO_REANNOTATE = 1: setup repair in rounds with the extracted wiring of the
+# nets that keep their pins (flow/eco.tcl). Both are off by default, as for the frozen design
+# (runs eco-hold and eco-hold2). Run eco-reannotate set ECO_REANNOTATE = 1 and
+# ECO_WIRE_SCALE = 1.0 1.5, the resistance factor from make eco-calibrate on the detailed
+# route, where the extraction read 1.5 to 1.9 times the estimated resistance on nets of
+# 0.05 pF and more.
+ECO_WIRE_SCALE ?=
+ECO_REANNOTATE ?= 0
 ECO_ENV = FLOW_OUT=$(ECO_OUT) SRAM_LIB=$(BACKEND_SRAM_LIB) ECO_DONT_USE=$(ECO_DONT_USE) \
-    ECO_RCX_MAX=$(ECO_RCX_MAX) ECO_RCX_MIN=$(ECO_RCX_MIN) ECO_LAYER_RC=$(ECO_LAYER_RC)
+    ECO_RCX_MAX=$(ECO_RCX_MAX) ECO_RCX_MIN=$(ECO_RCX_MIN) ECO_LAYER_RC=$(ECO_LAYER_RC) \
+    ECO_WIRE_SCALE="$(ECO_WIRE_SCALE)" ECO_REANNOTATE=$(ECO_REANNOTATE)
 
 # Extraction of both corners side by side, three threads each (tag, database). Each session
 # extracts and times only, because write_db after extraction corrupts the routing.
@@ -40,7 +50,7 @@ $(ECO_OUT)/input_ff_n40C_1v95.spef: $(ECO_OUT)/input_ss_100C_1v60.spef
 
 # Repair, legalization, route, antenna diodes and fill (final.odb, final.def, final.v)
 $(ECO_OUT)/final.odb: $(foreach corner,$(ECO_CORNERS),$(ECO_OUT)/input_$(corner).spef) \
-        $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_droute.tcl $(ROOT)/flow/eco_hold.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/npc_padding.tcl \
+        $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_droute.tcl $(ROOT)/flow/spef_keep.py $(ROOT)/flow/eco_hold.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/npc_padding.tcl \
         $(ECO_DONT_USE)
 	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
 	@start=$$(date +%s); cd $(ROOT) && $(ECO_ENV) ECO_INPUT=$(ECO_INPUT) \
@@ -101,3 +111,14 @@ eco-hold-selftest: $(ECO_INPUT)
 	grep -q "^eco: trunk wiring changed on " $(ECO_OUT)/hold_selftest/replaced.log
 	@echo "eco-hold-selftest: replaced wire stopped the release: $$(grep -m1 '^eco: trunk wiring changed' $(ECO_OUT)/hold_selftest/replaced.log)"
 	@echo "eco-hold-selftest: passed"
+
+# Calibration of the estimate for the nets that the repair changes
+# The placement estimate of every net of the ECO's input against its extraction at ss
+# (run record "ECO route", third stage); ECO_WIRE_SCALE takes its factors from this table.
+.PHONY: eco-calibrate
+eco-calibrate: $(ECO_OUT)/input_ss_100C_1v60.spef
+	@mkdir -p $(ECO_OUT)/calibrate
+	cd $(ROOT) && FLOW_OUT=$(ECO_OUT)/calibrate SRAM_LIB=$(BACKEND_SRAM_LIB) CAL_DATABASE=$(ECO_INPUT) \
+	    openroad -exit -no_init -no_splash -threads 2 flow/eco_calibrate.tcl >$(ECO_OUT)/calibrate/estimate.log 2>&1
+	python3 $(ROOT)/flow/eco_calibrate.py $(ECO_OUT)/calibrate/estimate_ss_100C_1v60.spef \
+	    $(ECO_OUT)/input_ss_100C_1v60.spef | tee $(ECO_OUT)/calibrate/ratio_ss.txt

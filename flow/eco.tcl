@@ -62,6 +62,21 @@ if {[info exists ::env(ECO_LAYER_RC)] && $::env(ECO_LAYER_RC) ne ""} {
     puts "eco: layer capacitance from $::env(ECO_LAYER_RC): $layer_cap"
 }
 
+# Estimate of the nets that the repair changes
+# ECO_WIRE_SCALE gives two factors, for capacitance and resistance, on the signal wire estimate
+# (met2, capacitance at 1.55 times), measured as the ratio of extracted to estimated values of
+# the routed design's nets (run record "ECO route", section third pass).
+if {[info exists ::env(ECO_WIRE_SCALE)] && $::env(ECO_WIRE_SCALE) ne ""} {
+    lassign $::env(ECO_WIRE_SCALE) c_factor r_factor
+    set met2 {1.36233e-04 8.929e-04}
+    if {[info exists layer_cap]} { set met2 [dict get $layer_cap met2] }
+    foreach {corner scale} [list $slow_corner 1.11 $fast_corner 0.89] {
+        set_wire_rc -corner $corner -signal -resistance [expr {[lindex $met2 1] * $scale * $r_factor}] \
+            -capacitance [expr {[lindex $met2 0] * 1.55 * $scale * $c_factor}]
+    }
+    puts "eco: signal wire estimate scaled by $c_factor (capacitance) and $r_factor (resistance)"
+}
+
 set_routing_layers -signal $signal_layers -clock met3-met4
 set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.25
@@ -97,6 +112,55 @@ proc net_signatures {} {
     return $signatures
 }
 set nets_before [net_signatures]
+
+# Extracted wiring of the nets that keep their pins (ECO_REANNOTATE = 1)
+# The resizer estimates from placement every net it touches, also a net whose driver it only
+# resizes and whose wiring stays. On the second pass that estimate read -0.116 ns where the
+# extraction of the result read -0.324 ns (run eco-hold2). After each repair, the nets whose
+# pins (instance and pin names) are those of the input get their extracted parasitics back
+# (flow/spef_keep.py), so that only new and reconnected nets stay estimated. read_spef does
+# not find every such net in the hierarchical session (STA-1650, run eco-reannotate); those keep
+# the parasitics they had.
+proc net_connections {} {
+    set connections [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set connections [$net getName] [lsort $pins]
+    }
+    return $connections
+}
+set connections_before [net_connections]
+proc reannotate_kept_nets {} {
+    set kept {}
+    set estimated 0
+    dict for {name pins} [net_connections] {
+        if {[dict exists $::connections_before $name] && [dict get $::connections_before $name] eq $pins} {
+            lappend kept $name
+        } else {
+            incr estimated
+        }
+    }
+    set list_file $::flow_out/kept_nets.txt
+    set handle [open $list_file w]
+    puts $handle [join $kept "\n"]
+    close $handle
+    foreach corner [list $::slow_corner $::fast_corner] {
+        set spef $::flow_out/kept_$corner.spef
+        puts [exec python3 $::flow_dir/spef_keep.py $::flow_out/input_$corner.spef $list_file $spef]
+        read_spef -corner $corner $spef
+        file delete $spef
+    }
+    set handle [open $::report_dir/eco.rpt a]
+    puts $handle "extracted parasitics read again on [llength $kept] nets with their input pins, $estimated estimated"
+    close $handle
+}
 
 # Antenna diodes
 # repair_antennas reroutes the nets it touches in a global route of its own, which dropped the
@@ -235,10 +299,32 @@ proc repair_timing_estimated {args} {
     return $result
 }
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-repair_timing_estimated -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 1000
-unset_case_analysis [get_ports scan_en]
+# Setup repair
+# With ECO_REANNOTATE = 1, the repair runs in up to three rounds, each judged with the
+# extracted wiring of the nets that kept their pins; a round that does not raise the worst
+# slack by 5 ps ends it (run eco-reannotate). Otherwise it is one call, as in runs eco-hold and
+# eco-hold2.
+set reannotate [expr {[info exists ::env(ECO_REANNOTATE)] && $::env(ECO_REANNOTATE) eq "1"}]
+set previous_wns ""
+for {set round 1} {$round <= 3} {incr round} {
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing_estimated -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 1000
+    unset_case_analysis [get_ports scan_en]
+    if {!$reannotate} break
+    reannotate_kept_nets
+    report_figures "after setup round $round, kept nets extracted"
+    set_case_analysis 0 [get_ports scan_en]
+    tee -quiet -variable text { report_worst_slack -max -digits 3 }
+    unset_case_analysis [get_ports scan_en]
+    if {![regexp {worst slack max (\S+)} $text -> wns]} {
+        puts "eco: no worst slack after setup round $round"
+        exit 1
+    }
+    if {$wns >= 0 || ($previous_wns ne "" && $wns <= $previous_wns + 0.005)} break
+    set previous_wns $wns
+}
 repair_timing_estimated -hold -hold_margin 0.05 -max_buffer_percent 2
+if {$reannotate} { reannotate_kept_nets }
 
 # Drivers of the slew and capacitance misses that remain
 # repair_design judges a net by its placement estimate, and on a net whose extracted wiring
@@ -330,7 +416,11 @@ set handle [open $report a]
 puts $handle "drivers sized up for slew or capacitance: $sized_up, buffers after drivers at their largest size: $buffered"
 close $handle
 step_done repair
-report_figures "after the repair, changed nets estimated"
+if {$reannotate} {
+    report_figures "after the repair, kept nets extracted, changed nets estimated"
+} else {
+    report_figures "after the repair, changed nets estimated"
+}
 
 # Diodes for the antennas of the input
 set input_diode_nets [place_diodes $input_antenna_pins input]
