@@ -72,6 +72,10 @@ eco-hold2 (sign.)        sign-off      -0.324     -4.014     +0.050    -        
 kit-eco-hold             ECO repair    -0.325     -8.189     +0.051    -         -      65,496    kit-eco.rst
 kit-eco-hold (sign.)     sign-off      -0.563     -51.72     +0.041    -         0      65,496    kit-eco.rst
 kit-eco-frozen           ECO repair    -0.209     -1.642     +0.059    -         -      65,496    kit-eco.rst
+make-signoff-clean2      detailed rt.  -0.886     -96.65     +0.057    -         -      65,496    make-signoff-clean.rst
+make-signoff-clean2      ECO repair    -0.019     -0.019     +0.057    -         -      65,496    make-signoff-clean.rst
+eco-calibrate            estimate      -          -          -         -         -      65,496    eco-route.rst
+eco-reannotate           ECO repair    +0.011     0.000      +0.049    -         -      65,496    eco-route.rst
 =======================  ============  =========  =========  ========  ========  =====  ========  ======================
 
 Overflow is the global placer's final overflow at placement, and the global
@@ -88,6 +92,7 @@ reason from a report, a review or a failing test, written in its commit.
 runs/signoff.csv holds the figures that ``signoff --record`` wrote for run
 ``eco-hold2``, the frozen design (before it, run ``backend-pass5``). The ECO repair rows give the resizer's own view after its repair,
 before the stage routes, and the ECO route rows the router's violations where
-the attempt ended. The timing row of run ``eco-route-odb`` is sign-off's
+the attempt ended. The detailed-route row of run ``make-signoff-clean2`` is the ECO's own extraction
+of the rebuilt routed database. The timing row of run ``eco-route-odb`` is sign-off's
 timing group alone (``--only timing``) on that database. The TNS of a sign-off row is the sum of the misses that
 the command reports.

@@ -473,6 +473,99 @@ read better than the extraction (-0.116 against -0.324 ns): the nets it
 changes are estimated from placement, and their routes in the congested,
 routed design are longer.
 
+Third stage: extracted wiring read again after each repair
+----------------------------------------------------------
+
+Both passes landed short of the repair's own view (-0.019 against -0.464 ns
+on the first, -0.116 against -0.324 ns on the second). Two causes were
+measured on the routed database of the clean rebuild (run
+``make-signoff-clean2``, the same routed database as run ``backend-pass5``):
+
+- **Resized drivers.** The resizer estimates from placement every net that
+  it touches, also a net whose driver it only resizes and whose wiring the
+  route keeps. Such a net leaves its extracted parasitics for the placement
+  estimate.
+- **Resistance of the estimate.** ``make eco-calibrate`` compares the
+  placement estimate of every net of the routed database with its
+  extraction at ss (flow/eco_calibrate.tcl and flow/eco_calibrate.py; run
+  ``eco-calibrate``). The capacitance estimate is close on the long nets,
+  and the resistance falls short by half on nets of 0.05 pF and more
+  (resistance is the sum of a net's resistors, vias included on the
+  extracted side):
+
+.. code-block:: none
+
+     estimated C (pF)    nets  C ratio median    p90  R ratio median    p90
+     0.000 to  0.005   44560            0.81   1.05            6.10  12.29
+     0.005 to  0.010   10133            0.85   1.00            3.46   4.55
+     0.010 to  0.020    7986            0.88   1.04            2.75   3.93
+     0.020 to  0.050   10004            0.93   1.11            2.44   3.48
+     0.050 to  0.100    5452            0.97   1.16            1.91   2.82
+     0.100 to  1.000    1556            1.04   1.58            1.52   2.98
+
+The stage (flow/eco.tcl) has two options for this, both off by default so
+that ``make`` still builds the frozen design as before:
+
+- ``ECO_REANNOTATE`` = 1 repairs setup in up to three rounds; after each round, the nets whose pins
+  (instance and pin names) are those of the input get their extracted
+  parasitics back from the input's SPEF (flow/spef_keep.py writes the part
+  of the SPEF for those nets), and the next round starts from that view; a
+  round that does not raise the worst slack by 5 ps ends the repair;
+- ``ECO_WIRE_SCALE`` = 1.0 1.5 estimates the nets it changes with the
+  signal wire's resistance raised 1.5 times, from the table's two rows above
+  0.05 pF; capacitance stays as it was.
+
+Run ``eco-reannotate`` (build folder of its own, six threads) is a first pass
+on the clean rebuild's routed database with both options, beside the clean
+run's first pass with neither, so the two differ only in the stage's
+options:
+
+=====================================  ==================  ==================
+Step                                   Options off         Options on
+                                       (make-signoff-      (eco-reannotate)
+                                       clean2)
+=====================================  ==================  ==================
+Before the repair, extracted           -0.886 ns, 95       -0.886 ns, 95
+                                       slew, 11 capacit.   slew, 11 capacit.
+Setup round 1, kept nets extracted     -                   -0.159 ns (TNS
+                                                           -1.27)
+Setup round 2, kept nets extracted     -                   -0.047 ns (TNS
+                                                           -0.08)
+Setup round 3, kept nets extracted     -                   +0.011 ns
+After the repair, own view             -0.019 ns (TNS      +0.011 ns, hold
+                                       -0.019), hold       +0.049 ns
+                                       +0.057 ns
+Repair time                            403 s               918 s
+Changed nets, new nets                 944, 59             972, 55
+Route                                  3,041 s, 0          3,281 s, 0
+                                       violations          violations
+Antenna rounds                         26, 1, 0 nets;      29, 2, 1 nets;
+                                       2,310 s             stopped in the
+                                                           third round's
+                                                           route
+Extracted (ECO's own extraction)       -0.494 ns, 83       not reached
+                                       endpoints, TNS
+                                       -9.154; hold ff
+                                       +0.050 ns
+=====================================  ==================  ==================
+
+The repair with options off read -0.019 ns in its own view, and -0.494 ns
+once routed and extracted; with the kept nets' extraction read again after
+its first round, the repair with options on read -0.159 ns, which shows how
+much the estimate of resized nets had hidden.
+Three rounds reached +0.011 ns in a view where only 247 nets are estimated.
+The run with options off finished its first pass (-0.494 ns at its
+extraction) and was stopped in its second pass at the end of the session.
+Run ``eco-reannotate`` was stopped in its third antenna round, so it has no
+extracted result: whether the options close the gap to sign-off is not
+known, and they stay off until a pass with them is extracted and signed off.
+
+One weakness stands: read_spef does not find every kept net in the timing
+graph of the hierarchical session. The log shows at least 1,000 warnings
+STA-1650 (the message limit), for nets such as u_tile1/u_merge/_08587_,
+which keep whatever parasitics they had, extracted or estimated. The cause
+was not found.
+
 What stands
 -----------
 
@@ -486,6 +579,8 @@ open at -0.324 ns (44 endpoints). Run ``eco-hold`` was made by the stage of
 commit d849c41 and run ``eco-hold2`` by that of commit 5069d67; the later
 stage adds the slew and capacitance step, which on a rebuild of the first
 pass would act on its two slew misses, so a clean rebuild's first pass is
-not the same database as run ``eco-hold``. A third pass, or a repair whose
-estimate of changed nets is calibrated against the extraction, is the next
-step; neither has run.
+not the same database as run ``eco-hold``. A repair whose view of the nets it
+changes is closer to the extraction is written as the stage's options
+``ECO_REANNOTATE`` and ``ECO_WIRE_SCALE`` (section "Third stage" above) and
+has run only to its route (run ``eco-reannotate``); a third pass has not
+run.
