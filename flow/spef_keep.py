@@ -1,6 +1,9 @@
 """Write the part of a SPEF file that covers the named nets: header, name map and the
 *D_NET sections of the nets listed in a file (one database net name a line). Names are
-compared without their escape characters. Used by the ECO stage (flow/eco.tcl) to put the
+compared without their escape characters. A coupling capacitor whose other node lies on a net
+that is left out is written as a grounded capacitor on the kept node, so that the total
+capacitance of the kept net stays as extracted and read_spef meets no unknown net (STA-1650 in
+run eco-reannotate, before this change). Used by the ECO stage (flow/eco.tcl) to put the
 extracted wiring back on nets whose pins the repair did not change.
 
 usage: spef_keep.py INPUT.spef NETS.txt OUTPUT.spef
@@ -12,12 +15,22 @@ def plain(name):
     return name.replace('\\', '')
 
 
+def other_net_left_out(node, names, keep):
+    """True when node is an internal node (net:number) of a net that is not kept."""
+    if ':' not in node:
+        return False
+    prefix, suffix = node.rsplit(':', 1)
+    if not suffix.isdigit():
+        return False
+    return plain(names.get(prefix, prefix)) not in keep
+
+
 def main(spef_in, nets_file, spef_out):
     with open(nets_file) as f:
         keep = {plain(line.strip()) for line in f if line.strip()}
     names = {}
-    kept = dropped = 0
-    in_map = False
+    kept = dropped = grounded = 0
+    in_map = in_cap = False
     writing = True
     with open(spef_in) as src, open(spef_out, 'w') as dst:
         for line in src:
@@ -34,6 +47,19 @@ def main(spef_in, nets_file, spef_out):
                     kept += 1
                 else:
                     dropped += 1
+            elif line.startswith('*CAP'):
+                in_cap = True
+            elif line.startswith('*RES') or line.startswith('*END'):
+                in_cap = False
+            elif in_cap and writing:
+                fields = line.split()
+                if len(fields) == 4:
+                    if other_net_left_out(fields[2], names, keep):
+                        line = f'{fields[0]} {fields[1]} {fields[3]}\n'
+                        grounded += 1
+                    elif other_net_left_out(fields[1], names, keep):
+                        line = f'{fields[0]} {fields[2]} {fields[3]}\n'
+                        grounded += 1
             elif line.startswith('*PORTS') or line.startswith('*POWER_NETS') or line.startswith('*GROUND_NETS'):
                 in_map = False
             if writing:
@@ -42,7 +68,8 @@ def main(spef_in, nets_file, spef_out):
                 writing = True
     if kept == 0:
         sys.exit(f'spef_keep: no net of {nets_file} found in {spef_in}')
-    print(f'spef_keep: {kept} nets kept, {dropped} left out, {len(keep) - kept} listed nets not in the file')
+    print(f'spef_keep: {kept} nets kept, {dropped} left out, {len(keep) - kept} listed nets not in the file, '
+          f'{grounded} coupling capacitors to left-out nets grounded')
 
 
 if __name__ == '__main__':
