@@ -119,8 +119,9 @@ set nets_before [net_signatures]
 # extraction of the result read -0.324 ns (run eco-hold2). After each repair, the nets whose
 # pins (instance and pin names) are those of the input get their extracted parasitics back
 # (flow/spef_keep.py), so that only new and reconnected nets stay estimated. read_spef does
-# not find every such net in the hierarchical session (STA-1650, run eco-reannotate); those keep
-# the parasitics they had.
+# not find a few nets of the file in the hierarchical session (STA-1650 on three nets in run
+# eco-reannotate-fix, coupling capacitors of other nets that name them); those capacitors are
+# not read.
 proc net_connections {} {
     set connections [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -151,11 +152,21 @@ proc reannotate_kept_nets {} {
     set handle [open $list_file w]
     puts $handle [join $kept "\n"]
     close $handle
+    # The file read for each corner covers every net: with several corners, read_spef -corner
+    # leaves a net that its file does not cover without parasitics at that corner, even one
+    # estimated just before (run eco-reannotate-fix), so the other nets come from a placement
+    # estimate written here.
+    estimate_parasitics -placement -spef_file $::flow_out/estimate.spef
     foreach corner [list $::slow_corner $::fast_corner] {
         set spef $::flow_out/kept_$corner.spef
-        puts [exec python3 $::flow_dir/spef_keep.py $::flow_out/input_$corner.spef $list_file $spef]
+        set estimate $::flow_out/estimate_$corner.spef
+        if {![file exists $estimate]} {
+            puts "eco: no placement estimate written for $corner"
+            exit 1
+        }
+        puts [exec python3 $::flow_dir/spef_keep.py $::flow_out/input_$corner.spef $list_file $spef $estimate]
         read_spef -corner $corner $spef
-        file delete $spef
+        file delete $spef $estimate
     }
     set handle [open $::report_dir/eco.rpt a]
     puts $handle "extracted parasitics read again on [llength $kept] nets with their input pins, $estimated estimated"
