@@ -311,28 +311,59 @@ proc repair_timing_estimated {args} {
 }
 repair_design -slew_margin 10 -cap_margin 10
 # Setup repair
-# With ECO_REANNOTATE = 1, the repair runs in up to three rounds, each judged with the
-# extracted wiring of the nets that kept their pins; a round that does not raise the worst
-# slack by 5 ps ends it (run eco-reannotate). Otherwise it is one call, as in runs eco-hold and
-# eco-hold2.
+# With ECO_REANNOTATE = 1, the repair runs in rounds, each judged with the extracted wiring of
+# the nets that kept their pins and the placement estimate of the others (reannotate_kept_nets).
+# The resizer re-estimates from placement every net it touches, also the nets of a cell it only
+# resizes, and that estimate falls short of the extracted wiring on long nets: a repair that
+# read -0.120 ns in its own view was judged -0.357 ns (run eco-reannotate-fix). The first round
+# uses every move, with a setup margin of 0.05 ns. The rounds after it only resize cells, which
+# keeps every net and its pins, so that each round starts from a judged view and the next
+# round corrects what the estimate of the previous one missed; their setup margin is 0.1 ns.
+# On the result of run eco-reannotate, three such rounds took the judged worst slack from
+# -0.224 ns to +0.043 ns with 39 cells resized. The sizing rounds end when the judged worst
+# slack reaches 0.05 ns or a round raises it by less than 5 ps; if the worst slack is then
+# still negative, one more round with every move and its own sizing rounds follow. Otherwise
+# the repair is one call in the extracted view of the input, as in runs eco-hold and eco-hold2.
 set reannotate [expr {[info exists ::env(ECO_REANNOTATE)] && $::env(ECO_REANNOTATE) eq "1"}]
-set previous_wns ""
-for {set round 1} {$round <= 3} {incr round} {
-    set_case_analysis 0 [get_ports scan_en]
-    repair_timing_estimated -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 1000
-    unset_case_analysis [get_ports scan_en]
-    if {!$reannotate} break
-    reannotate_kept_nets
-    report_figures "after setup round $round, kept nets extracted"
+proc worst_setup_slack {when} {
     set_case_analysis 0 [get_ports scan_en]
     tee -quiet -variable text { report_worst_slack -max -digits 3 }
     unset_case_analysis [get_ports scan_en]
     if {![regexp {worst slack max (\S+)} $text -> wns]} {
-        puts "eco: no worst slack after setup round $round"
+        puts "eco: no worst slack $when"
         exit 1
     }
-    if {$wns >= 0 || ($previous_wns ne "" && $wns <= $previous_wns + 0.005)} break
-    set previous_wns $wns
+    return $wns
+}
+proc setup_round {round moves margin} {
+    set_case_analysis 0 [get_ports scan_en]
+    if {$moves eq "all"} {
+        repair_timing_estimated -setup -setup_margin $margin -repair_tns 100 -max_iterations 1000
+    } else {
+        repair_timing_estimated -setup -setup_margin $margin -repair_tns 100 -max_iterations 1000 \
+            -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+    }
+    unset_case_analysis [get_ports scan_en]
+    set own [worst_setup_slack "after setup round $round, own view"]
+    if {!$::reannotate} { return $own }
+    reannotate_kept_nets
+    report_figures "after setup round $round ($moves moves, setup margin $margin ns, own view $own ns), judged"
+    return [worst_setup_slack "after setup round $round"]
+}
+if {!$reannotate} {
+    setup_round 1 all 0.05
+} else {
+    set round 0
+    foreach full_round {1 2} {
+        set wns [setup_round [incr round] all 0.05]
+        set previous $wns
+        while {$wns < 0.05 && $round < 12} {
+            set wns [setup_round [incr round] sizing 0.1]
+            if {$wns < $previous + 0.005} break
+            set previous $wns
+        }
+        if {$wns >= 0} break
+    }
 }
 repair_timing_estimated -hold -hold_margin 0.05 -max_buffer_percent 2
 if {$reannotate} { reannotate_kept_nets }
