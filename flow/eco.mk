@@ -20,11 +20,13 @@ ECO_LAYER_RC ?=
 # ECO_WIRE_SCALE = 1.0 1.5, the resistance factor from make eco-calibrate on the detailed
 # route, where the extraction read 1.5 to 1.9 times the estimated resistance on nets of
 # 0.05 pF and more.
+# ECO_SIZING_ONLY = 1 with ECO_REANNOTATE = 1 limits every setup round to resizing cells.
 ECO_WIRE_SCALE ?=
 ECO_REANNOTATE ?= 0
+ECO_SIZING_ONLY ?= 0
 ECO_ENV = FLOW_OUT=$(ECO_OUT) SRAM_LIB=$(BACKEND_SRAM_LIB) ECO_DONT_USE=$(ECO_DONT_USE) \
     ECO_RCX_MAX=$(ECO_RCX_MAX) ECO_RCX_MIN=$(ECO_RCX_MIN) ECO_LAYER_RC=$(ECO_LAYER_RC) \
-    ECO_WIRE_SCALE="$(ECO_WIRE_SCALE)" ECO_REANNOTATE=$(ECO_REANNOTATE)
+    ECO_WIRE_SCALE="$(ECO_WIRE_SCALE)" ECO_REANNOTATE=$(ECO_REANNOTATE) ECO_SIZING_ONLY=$(ECO_SIZING_ONLY)
 
 # Extraction of both corners side by side, three threads each (tag, database). Each session
 # extracts and times only, because write_db after extraction corrupts the routing.

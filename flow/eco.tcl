@@ -322,8 +322,14 @@ repair_design -slew_margin 10 -cap_margin 10
 # On the result of run eco-reannotate, three such rounds took the judged worst slack from
 # -0.224 ns to +0.043 ns with 39 cells resized. The sizing rounds end when the judged worst
 # slack reaches 0.05 ns or a round raises it by less than 5 ps; if the worst slack is then
-# still negative, one more round with every move and its own sizing rounds follow. Otherwise
-# the repair is one call in the extracted view of the input, as in runs eco-hold and eco-hold2.
+# still negative, one more round with every move and its own sizing rounds follow.
+# With ECO_SIZING_ONLY = 1 as well, every round only resizes cells. The nets of the cells that a
+# sizing round resizes are rerouted close to their input wiring, but a net that a buffer makes
+# is routed through the held wiring of its neighbours and can come out far longer than its
+# estimate: a buffer that the first round of run eco-size2 added drove 0.074 pF in the judged
+# view and 0.182 pF once routed, and that run read +0.039 ns judged and -0.225 ns extracted.
+# Otherwise the repair is one call in the extracted view of the input, as in runs eco-hold and
+# eco-hold2.
 set reannotate [expr {[info exists ::env(ECO_REANNOTATE)] && $::env(ECO_REANNOTATE) eq "1"}]
 proc worst_setup_slack {when} {
     set_case_analysis 0 [get_ports scan_en]
@@ -350,8 +356,18 @@ proc setup_round {round moves margin} {
     report_figures "after setup round $round ($moves moves, setup margin $margin ns, own view $own ns), judged"
     return [worst_setup_slack "after setup round $round"]
 }
+set sizing_only [expr {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY) eq "1"}]
 if {!$reannotate} {
     setup_round 1 all 0.05
+} elseif {$sizing_only} {
+    set round 0
+    set previous [worst_setup_slack "before the setup repair"]
+    set wns $previous
+    while {$wns < 0.05 && $round < 12} {
+        set wns [setup_round [incr round] sizing 0.1]
+        if {$wns < $previous + 0.005} break
+        set previous $wns
+    }
 } else {
     set round 0
     foreach full_round {1 2} {
