@@ -4,7 +4,8 @@ ROOT  := $(abspath .)
 BUILD := build
 
 # The frozen design: the second ECO pass (final2) on the first (final), which repairs the
-# detailed route (backend) of the frozen RTL (runs eco-hold and eco-hold2).
+# detailed route (backend) of the frozen RTL (run eco-size2, after make-signoff-clean2's first
+# pass; before it, runs eco-hold and eco-hold2).
 FROZEN := final2
 export TMPDIR := /tmp
 
@@ -49,12 +50,14 @@ ci: model-test formal mutants global-place early check-floorplan
 # Full sign-off of the frozen design, from a clean checkout to GDS and views
 # The figures go to runs/signoff.csv. The own checks run even when the command reports a
 # miss, and the target fails if either does.
-signoff: $(ROOT)/$(BUILD)/$(FROZEN)/final.gds $(ROOT)/$(BUILD)/$(FROZEN)/reports/routed.png power-sources views
+# The macro check reads the SRAM's LEF copy with its input gate areas (BACKEND_SRAM_LEF).
+signoff: $(ROOT)/$(BUILD)/$(FROZEN)/final.gds $(ROOT)/$(BUILD)/$(FROZEN)/reports/routed.png power-sources views \
+        $(BACKEND_SRAM_LEF)
 	signoff run signoff/palpa_rrg.toml -D final=$(BUILD)/$(FROZEN) --record --out $(BUILD)/signoff_full; status=$$?; \
 	    $(MAKE) own-checks RESET_NETLIST=$(BUILD)/$(FROZEN)/final.v || status=1; exit $$status
 
 # Sign-off of the kit update's ECO, started from the frozen design, with its own conditions
-signoff-eco: kit-eco eco-views views
+signoff-eco: kit-eco eco-views views $(BACKEND_SRAM_LEF)
 	signoff run signoff/palpa_rrg_eco.toml -D frozen=$(BUILD)/$(FROZEN) --record --out $(BUILD)/signoff_eco; status=$$?; \
 	    $(MAKE) eco-checks || status=1; exit $$status
 

@@ -26,7 +26,7 @@ kit-update-selftest: $(KIT_UPDATE)/changes.txt
 # ECO of the kit update on the frozen routed database (FROZEN)
 # The stage of flow/eco.mk runs again with the banned cells as don't-use, the scaled placement
 # RC and the scaled extraction rules, in two passes as for the frozen design: build/eco, then
-# build/eco2, the ECO'd design.
+# build/eco2, the ECO'd design, whose second pass takes the frozen design's ECO2_OPTIONS.
 KIT_ECO_FIRST := $(ROOT)/$(BUILD)/eco
 KIT_ECO_OUT := $(ROOT)/$(BUILD)/eco2
 KIT_ECO_KIT := ECO_DONT_USE=$(ROOT)/$(KIT_UPDATE)/dont_use.txt ECO_LAYER_RC=$(ROOT)/$(KIT_UPDATE)/setRC.tcl \
@@ -38,7 +38,8 @@ KIT_ECO_KIT := ECO_DONT_USE=$(ROOT)/$(KIT_UPDATE)/dont_use.txt ECO_LAYER_RC=$(RO
 kit-eco: kit-update $(ROOT)/$(BUILD)/$(FROZEN)/final.gds
 	$(MAKE) --no-print-directory eco-final $(KIT_ECO_KIT) ECO_OUT=$(KIT_ECO_FIRST) \
 	    ECO_INPUT=$(ROOT)/$(BUILD)/$(FROZEN)/final.odb
-	$(MAKE) --no-print-directory eco-final $(KIT_ECO_KIT) ECO_OUT=$(KIT_ECO_OUT) ECO_INPUT=$(KIT_ECO_FIRST)/final.odb
+	$(MAKE) --no-print-directory eco-final $(KIT_ECO_KIT) ECO_OUT=$(KIT_ECO_OUT) ECO_INPUT=$(KIT_ECO_FIRST)/final.odb \
+	    $(ECO2_OPTIONS)
 
 # Views of the ECO'd design, timed with the kit update's Liberty and extraction rules
 eco-views: kit-eco

@@ -76,6 +76,16 @@ make-signoff-clean2      detailed rt.  -0.886     -96.65     +0.057    -        
 make-signoff-clean2      ECO repair    -0.019     -0.019     +0.057    -         -      65,496    make-signoff-clean.rst
 eco-calibrate            estimate      -          -          -         -         -      65,496    eco-route.rst
 eco-reannotate           ECO repair    +0.011     0.000      +0.049    -         -      65,496    eco-route.rst
+eco-reannotate1          ECO repair    +0.011     0.000      +0.049    -         -      65,496    eco-route.rst
+eco-reannotate2          ECO repair    +0.051     0.000      +0.050    -         -      65,496    eco-route.rst
+eco-reannotate2 (ext.)   extraction    -0.280     -6.349     +0.051    -         0      65,496    eco-route.rst
+eco-reannotate-fix       ECO repair    -0.323     -3.115     +0.050    -         -      65,496    eco-route.rst
+eco-estimate-view        ECO repair    -0.385     -          -         -         -      65,496    eco-route.rst
+eco-size1                ECO repair    +0.044     0.000      -         -         -      65,496    eco-route.rst
+eco-size2                ECO repair    +0.039     0.000      +0.051    -         -      65,496    eco-route.rst
+eco-size2 (sign.)        sign-off      -0.225     -1.416     +0.051    -         0      65,496    eco-route.rst
+eco-sizing2              ECO repair    -0.164     -0.243     -         -         -      65,496    eco-route.rst
+eco-sizing3              ECO repair    -0.206     -          -         -         -      65,496    eco-route.rst
 =======================  ============  =========  =========  ========  ========  =====  ========  ======================
 
 Overflow is the global placer's final overflow at placement, and the global
@@ -90,9 +100,11 @@ RTL freeze is declared at commit 01a39c3, the merge-step change (run
 the RTL before it. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 runs/signoff.csv holds the figures that ``signoff --record`` wrote for run
-``eco-hold2``, the frozen design (before it, run ``backend-pass5``). The ECO repair rows give the resizer's own view after its repair,
+``eco-size2``, the frozen design (before it, runs ``eco-hold2`` and ``backend-pass5``). The ECO repair rows give the resizer's own view after its repair (from run
+``eco-reannotate2`` on, the judged view of record ``eco-route``, section "Fourth stage"),
 before the stage routes, and the ECO route rows the router's violations where
 the attempt ended. The detailed-route row of run ``make-signoff-clean2`` is the ECO's own extraction
-of the rebuilt routed database. The timing row of run ``eco-route-odb`` is sign-off's
+of the rebuilt routed database, and the extraction rows are the ECO's own
+extraction of a result. The timing row of run ``eco-route-odb`` is sign-off's
 timing group alone (``--only timing``) on that database. The TNS of a sign-off row is the sum of the misses that
 the command reports.

@@ -566,21 +566,143 @@ STA-1650 (the message limit), for nets such as u_tile1/u_merge/_08587_,
 which keep whatever parasitics they had, extracted or estimated. The cause
 was not found.
 
+Fourth stage: a judged view, and sizing rounds
+----------------------------------------------
+
+Run ``eco-reannotate2`` (build folder final2r, stage of commit 0b10423) is a
+second pass with both options on the first pass of the clean rebuild
+(build/final, -0.494 ns extracted). Its rounds read -0.225, -0.172 and
++0.051 ns with the kept nets' extraction read again; it routed with 0
+violations and 3 antenna nets repaired to 0. Its extraction read -0.280 ns
+(61 endpoints, TNS -6.349 ns, hold +0.051 ns at ff). Run ``eco-reannotate1``,
+the same stage as a first pass, repeated run ``eco-reannotate``'s rounds
+(-0.159, -0.047, +0.011 ns) and stopped with a Tcl error after its fill,
+because flow/eco.tcl was changed while the run was reading it: OpenROAD
+reads its script as it runs, so later runs use a copy of the scripts.
+
+Run ``eco-reannotate-fix`` traced the gap on run ``eco-reannotate2``'s
+database, in sessions of their own:
+
+- In one corner, with the kept nets' input extraction and a placement
+  estimate of the 238 other nets, the worst endpoint
+  (u_tile2/u_merge/candidate[52]) read -0.230 ns, close to its extraction
+  (-0.280 ns). The repair's own session, with two corners, read +0.155 ns on
+  the same endpoint.
+- **Cause.** In a session with two corners, read_spef, with -corner or
+  without, leaves every net that its file does not cover without parasitics,
+  even one estimated just before. The Q net of
+  u_tile2/u_merge/candidate[43] read 0.124 pF estimated and 0.011 pF (its
+  pins only) once the kept nets' file was read. So after each round every
+  changed and new net was timed without its wire. The coupling capacitors of
+  kept nets to nets that were left out were the cause of the STA-1650
+  warnings.
+- **Fix** (commit 44624ba). flow/spef_keep.py grounds coupling capacitors to
+  left-out nets, and takes every net that it does not keep from a placement
+  estimate written by estimate_parasitics -spef_file, so the file read back
+  covers every net. The same session then read -0.224 ns. Three nets that a
+  few coupling capacitors name are still not found (STA-1650).
+- With the fix, a second pass judged -0.357 ns after its first round, where
+  its own view read -0.120 ns, and -0.323 ns after its second; it was
+  stopped. The resizer estimates from placement every net it touches, and
+  that estimate is optimistic on the long nets of the merge engines.
+- Run ``eco-estimate-view`` repaired in a view where every net is estimated,
+  which is the view the resizer keeps up to date. At the start that view read
+  -0.320 ns against -0.494 ns extracted (second pass, build folder final2e)
+  and -0.498 ns against -0.886 ns (first pass, final_e). After one round it
+  read +0.050 and +0.023 ns, but the judged view read -0.385 and -0.886 ns:
+  the repair fixed the paths that the estimate sees, not the ones that the
+  extraction sees. Both were stopped, since the next round's margin (0.485
+  and 0.959 ns) would have touched most of the merge engines.
+- In the judged view, a resize (replace_cell) keeps the file's parasitics on
+  its nets. A repair_timing limited to sizing read +0.043 ns in its own view
+  and -0.230 ns once the same file was read again; two more sizing rounds,
+  each judged, read +0.032 and +0.043 ns, then changed nothing (39 resized
+  cells in all).
+
+Stage of commit 6316403: the first round uses every move, and the rounds
+after it only resize cells, each judged, with a setup margin of 0.1 ns:
+
+=====================================  ==================  ==================
+Step                                   Second pass         First pass
+                                       (eco-size2,         (eco-size1,
+                                       final2s)            final_s)
+=====================================  ==================  ==================
+Before the repair, extracted           -0.494 ns           -0.886 ns
+Round 1 (every move), judged           -0.357 ns (own      -0.159 ns (own
+                                       view -0.120)        view -0.021)
+Sizing rounds, judged                  -0.165, +0.039,     -0.020, +0.038,
+                                       +0.039 ns           +0.044, +0.044 ns
+Repair time                            1,115 s             1,273 s
+Changed nets, new nets                 695, 31             1,247, 55
+Route                                  1,720 s, 0          2,310 s
+                                       violations
+Antenna rounds                         4, 0 nets; 749 s    32 nets, stopped
+Extracted (ECO's own extraction)       -0.225 ns, 19       not reached
+                                       endpoints, TNS
+                                       -1.416; hold ff
+                                       +0.051 ns
+=====================================  ==================  ==================
+
+Run ``eco-size2`` read +0.030 ns on its own database in the judged view
+against -0.225 ns extracted. On the worst extracted path
+(u_tile2/u_merge/candidate[43] to candidate[22]), the nets that kept their
+pins and were rerouted came out as before (u_tile2/u_merge/net879
+0.0624 pF judged, 0.0623 pF extracted; net279 0.0428 and 0.0412 pF), but a
+net that the first round's buffer made did not: u_tile2/u_merge/net7066
+(rebuffer7066) drove 0.074 pF in the estimate and 0.182 pF once routed
+through the held wiring around it. So the stage has a third option,
+``ECO_SIZING_ONLY`` = 1, where every round only resizes cells: on a second
+pass, the first pass's buffers are routed and extracted, and a sizing round
+keeps every net.
+
+Sign-off of run ``eco-size2`` (``signoff run signoff/palpa_rrg.toml -D
+final=build/final2s --record``, 3,189 s; the folder is now build/final2):
+
+.. code-block:: none
+
+   OPEN  slack        44 of 45 items passed, 681 s
+         fail setup/func/ss_100C_1v60: -0.22487 ns (at least 0), u_tile2/u_merge/candidate[43]$_DFF_P_/Q to
+         u_tile2/u_merge/candidate[22]$_DFF_P_/D; 19 of 28122 endpoints miss, by 1.416 ns in all
+   ERROR macros       6 of 7 items passed, 650 s
+         error lef/sky130_sram_1kbyte_1rw1r_32x256_8: macro sky130_sram_1kbyte_1rw1r_32x256_8: there is no file
+         build/flow/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+   PASS  drc          3 of 3 items passed, 3189 s
+   figures: ... power_mw=156.34 period_ns=12.5 setup_slack_ns=-0.22487 hold_slack_ns=0.050673 ...
+   SIGNOFF FAIL palpa_rrg (not signed off): 27 passed; failed: macros; open: slack
+
+The SRAM's LEF copy (flow/sram_lef.sh) was missing from this build folder:
+``make signoff`` did not list it, and only the detailed route's ``final``
+target made it. The Makefile now makes it for both sign-off targets. Made
+again, the macro check alone (``--only macros``) passed 7 of 7 items on the
+same database. Every other check passed: hold +0.051 ns, electrical,
+antenna, DRC, LVS, routing, IR drop, power (156.3 mW) and the rest. The own
+checks passed the scan shift, the reset simulation and the targets, and
+failed the clock skew inside a tile at ss (0.668 to 0.867 ns against 0.5 ns;
+0.921 ns across ``clk`` against 1.0 ns).
+
+Run ``eco-sizing2`` (build folder final2z, stage of commit 407cd91 with
+``ECO_SIZING_ONLY`` = 1) is a second pass on the same first pass with sizing
+rounds only: judged -0.225, -0.164 and -0.164 ns (211, 40 and 33 cells
+resized), 697 changed and 4 new nets. Sizing stopped gaining on the merge
+step into u_tile2/u_merge/candidate[37]. Run ``eco-sizing3`` (final3z), the
+same on run ``eco-size2``'s result, judged -0.197 and then -0.206 ns and was
+stopped: sizing cannot shorten the buffer's net of the worst path.
+
 What stands
 -----------
 
 ``make eco`` runs the one-session stage on the detailed route into
-build/final (run ``eco-hold``), and a second pass on its result into
-build/final2 (run ``eco-hold2``), which is the frozen design that ``make
-signoff`` signs off (``FROZEN`` = final2). The clock trunk is held through
-every route, the input's antennas are repaired in the first route, and both
-passes end DRC, LVS, routing and antenna clean at sign-off. Setup at ss is
-open at -0.324 ns (44 endpoints). Run ``eco-hold`` was made by the stage of
-commit d849c41 and run ``eco-hold2`` by that of commit 5069d67; the later
-stage adds the slew and capacitance step, which on a rebuild of the first
-pass would act on its two slew misses, so a clean rebuild's first pass is
-not the same database as run ``eco-hold``. A repair whose view of the nets it
-changes is closer to the extraction is written as the stage's options
-``ECO_REANNOTATE`` and ``ECO_WIRE_SCALE`` (section "Third stage" above) and
-has run only to its route (run ``eco-reannotate``); a third pass has not
-run.
+build/final with the options off (the first pass of run
+``make-signoff-clean2``), and a second pass on its result into build/final2
+with ``ECO2_OPTIONS`` (``ECO_REANNOTATE`` = 1, ``ECO_WIRE_SCALE`` = 1.0 1.5;
+run ``eco-size2``), which is the frozen design that ``make signoff`` signs
+off (``FROZEN`` = final2). The clock trunk is held through every route, the
+input's antennas are repaired in the first route, and both passes end DRC,
+LVS, routing and antenna clean at sign-off. Setup at ss is open at
+-0.225 ns (19 endpoints, TNS -1.416 ns). Run ``eco-size2`` was made by the
+commands of flow/eco.mk's recipes on a copy of the scripts of commit
+6316403, whose repair with these options is that of the later commits; the
+first pass was made by the stage of commit 6c2357f, which with the options
+off repairs as the later ones do. Neither pass has been rebuilt by ``make``
+since, so that the same database comes back from a clean checkout is not
+shown.
