@@ -85,7 +85,9 @@ eco-size1                ECO repair    +0.044     0.000      -         -        
 eco-size2                ECO repair    +0.039     0.000      +0.051    -         -      65,496    eco-route.rst
 eco-size2 (sign.)        sign-off      -0.225     -1.416     +0.051    -         0      65,496    eco-route.rst
 eco-sizing2              ECO repair    -0.164     -0.243     -         -         -      65,496    eco-route.rst
+eco-sizing2 (timing)     sign-off      -0.161     -0.201     +0.051    -         -      65,496    eco-route.rst
 eco-sizing3              ECO repair    -0.206     -          -         -         -      65,496    eco-route.rst
+kit-eco-measure-size2    extraction    -0.643     -52.70     +0.043    -         -      65,496    kit-eco.rst
 =======================  ============  =========  =========  ========  ========  =====  ========  ======================
 
 Overflow is the global placer's final overflow at placement, and the global
@@ -105,6 +107,6 @@ runs/signoff.csv holds the figures that ``signoff --record`` wrote for run
 before the stage routes, and the ECO route rows the router's violations where
 the attempt ended. The detailed-route row of run ``make-signoff-clean2`` is the ECO's own extraction
 of the rebuilt routed database, and the extraction rows are the ECO's own
-extraction of a result. The timing row of run ``eco-route-odb`` is sign-off's
-timing group alone (``--only timing``) on that database. The TNS of a sign-off row is the sum of the misses that
+extraction of a result. The timing rows of runs ``eco-route-odb`` and ``eco-sizing2`` are sign-off's
+timing group alone (``--only timing``, ``--only slack``) on that database. The TNS of a sign-off row is the sum of the misses that
 the command reports.

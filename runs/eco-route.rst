@@ -684,7 +684,23 @@ Run ``eco-sizing2`` (build folder final2z, stage of commit 407cd91 with
 ``ECO_SIZING_ONLY`` = 1) is a second pass on the same first pass with sizing
 rounds only: judged -0.225, -0.164 and -0.164 ns (211, 40 and 33 cells
 resized), 697 changed and 4 new nets. Sizing stopped gaining on the merge
-step into u_tile2/u_merge/candidate[37]. Run ``eco-sizing3`` (final3z), the
+step into u_tile2/u_merge/candidate[37]. It routed with 0 violations
+(3,121 s) and 2 antenna nets repaired to 0, and its extraction read
+-0.161 ns (5 endpoints, TNS -0.201 ns, hold +0.051 ns at ff): the judged view
+and the extraction agree within 3 ps, since no round made a net. Sign-off's
+timing group alone (``signoff run ... -D final=build/final2z --only slack``,
+no record) read the same:
+
+.. code-block:: none
+
+   OPEN  slack        44 of 45 items passed, 367 s
+         fail setup/func/ss_100C_1v60: -0.16115 ns (at least 0), u_tile2/u_merge/candidate[61]$_DFF_P_/Q to
+         u_tile2/u_merge/candidate[37]$_DFF_P_/D; 5 of 28122 endpoints miss, by 0.2007 ns in all
+   figures: period_ns=12.5 setup_slack_ns=-0.16115 hold_slack_ns=0.050794
+
+So the sizing-only second pass is the better database (-0.161 against
+-0.225 ns), but it has not had the full sign-off, and the frozen design stays
+run ``eco-size2`` until it has. Run ``eco-sizing3`` (final3z), the
 same on run ``eco-size2``'s result, judged -0.197 and then -0.206 ns and was
 stopped: sizing cannot shorten the buffer's net of the worst path.
 

@@ -161,3 +161,27 @@ The run was stopped in its second diode round, so that the session could
 land on time, and it wrote no database. It has no extraction, sign-off,
 second pass, views or condition checks. Its route reached 0 violations with
 the trunk unchanged, as on the frozen design's two passes.
+
+Measure first on run ``eco-size2`` (run ``kit-eco-measure-size2``)
+------------------------------------------------------------------
+
+The frozen design changed to run ``eco-size2`` (build/final2). Its routed
+database was extracted with the kit update's rules (build/kit_update/rcx,
+made by ``make kit-update``) and timed in the functional mode by the ECO's
+own extraction session (flow/eco_extract.tcl, one corner a session), before
+any change:
+
+=====================================  ==================  ==================
+Figure                                 ss_100C_1v60        ff_n40C_1v95
+                                       (maximum rules)     (minimum rules)
+=====================================  ==================  ==================
+Setup worst slack                      -0.643 ns           +3.942 ns
+Setup TNS, failing endpoints           -52.703 ns, 331     0, 0
+Hold worst slack                       +0.223 ns           +0.043 ns
+Slew, capacitance violations           4, 0                0, 0
+=====================================  ==================  ==================
+
+Against the kit's own rules the same database signs off at -0.225 ns on 19
+endpoints, so the update costs 0.42 ns on this frozen design (0.36 ns on run
+``eco-hold2``, 0.37 ns on the detailed route). The kit ECO has not run from
+this database.
