@@ -4,8 +4,8 @@ ROOT  := $(abspath .)
 BUILD := build
 
 # The frozen design: the second ECO pass (final2) on the first (final), which repairs the
-# detailed route (backend) of the frozen RTL (run eco-size2, after make-signoff-clean2's first
-# pass; before it, runs eco-hold and eco-hold2).
+# detailed route (backend) of the frozen RTL (run eco-sizing2, after make-signoff-clean2's first
+# pass; before it, runs eco-hold, eco-hold2 and eco-size2).
 FROZEN := final2
 export TMPDIR := /tmp
 

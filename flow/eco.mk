@@ -86,9 +86,10 @@ $(ECO_OUT)/reports/routed.png: $(ECO_OUT)/final.gds $(ROOT)/flow/routed_image.py
 # The first pass estimates the nets it changes from placement, and on some long nets that
 # estimate fell short of the extracted wiring (run eco-route-renet: -0.019 ns in its own view,
 # -0.507 ns at sign-off). The second pass repairs with those nets extracted, in rounds judged
-# with the kept nets' extraction (ECO2_OPTIONS; run eco-size2, -0.494 to -0.225 ns extracted,
-# where the second pass with the options off read -0.324 ns at sign-off, run eco-hold2).
-ECO2_OPTIONS ?= ECO_REANNOTATE=1 ECO_WIRE_SCALE="1.0 1.5"
+# with the kept nets' extraction, every round only resizing cells (ECO2_OPTIONS; run
+# eco-sizing2, -0.494 to -0.161 ns extracted). With every move in the first round the pass read
+# -0.225 ns (run eco-size2), and with the options off -0.324 ns at sign-off (run eco-hold2).
+ECO2_OPTIONS ?= ECO_REANNOTATE=1 ECO_WIRE_SCALE="1.0 1.5" ECO_SIZING_ONLY=1
 ifeq ($(ECO_OUT),$(ROOT)/$(BUILD)/final)
 ECO2_OUT := $(ROOT)/$(BUILD)/final2
 ECO2_VARS := ECO_OUT=$(ECO2_OUT) ECO_INPUT=$(ECO_OUT)/final.odb $(ECO2_OPTIONS)
