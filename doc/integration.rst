@@ -9,11 +9,12 @@ free for the tracker-link deserializers. The block runs on two asynchronous
 clocks and one supply pair, and its met4 and met5 straps lie on the chip's
 grid so that the chip's grid continues across it.
 
-Unless another run is named, figures come from run ``backend-pass4``, the
-last run taken through routing and the whole sign-off. That run closed with
-setup, electrical, antenna and one DRC fault still open, so its views are
-good for trial integration but are not a release. Figures that rest on the
-SRAM's typical-only timing and power view are marked as estimates.
+Unless another run is named, figures come from the frozen design, run
+``eco-stages2``: the detailed route of run ``backend-pass5`` repaired by the
+ECO stage in two passes, taken through the whole sign-off (commit @COMMIT@).
+@FROZEN_STATE@ The ECO'd design, run ``@KITRUN@``, takes the late kit update
+(section Frozen and ECO'd designs). Figures that rest on the SRAM's
+typical-only timing and power view are marked as estimates.
 
 Outline
 -------
@@ -75,9 +76,11 @@ Requests       ``req_valid``, ``req_data``, ``req_ready``      east   279.07 to 
 Scan outputs   ``scan_out[7:0]``                               east   46.51 to 232.56   222.02 to 231.54
 =============  ==============================================  =====  ================  ================
 
-The placed positions are those of run ``backend-pass4``. The abstract LEF of
-the delivered database gives the exact rectangles (``clk`` is at y = 483.14
-um and ``pclk`` at y = 594.66 um, for example).
+The placed positions are those of the frozen design's abstract, and the
+same since run ``backend-pass4``: the pins are placed once at the floorplan,
+and neither ECO moves them. The abstract LEF gives the exact rectangles
+(``clk`` is centred at y = 483.14 um and ``pclk`` at y = 594.66 um, for
+example).
 
 Power
 -----

@@ -25,10 +25,11 @@ kit-update-selftest: $(KIT_UPDATE)/changes.txt
 
 # ECO of the kit update on the frozen routed database (FROZEN)
 # The stage of flow/eco.mk runs again with the banned cells as don't-use, the scaled placement
-# RC and the scaled extraction rules, in two passes as for the frozen design: build/eco, then
-# build/eco2, the ECO'd design, whose second pass takes the frozen design's ECO2_OPTIONS.
-KIT_ECO_FIRST := $(ROOT)/$(BUILD)/eco
+# RC and the scaled extraction rules, in one pass on the frozen design into build/eco2, the
+# ECO'd design, with KIT_ECO_OPTIONS (record kit-eco). The repair rounds are judged with the
+# frozen design's wiring extracted at the new capacitance.
 KIT_ECO_OUT := $(ROOT)/$(BUILD)/eco2
+KIT_ECO_OPTIONS ?= $(ECO2_OPTIONS)
 KIT_ECO_KIT := ECO_DONT_USE=$(ROOT)/$(KIT_UPDATE)/dont_use.txt ECO_LAYER_RC=$(ROOT)/$(KIT_UPDATE)/setRC.tcl \
     ECO_RCX_MAX=$(ROOT)/$(KIT_UPDATE)/rcx/rules.openrcx.sky130A.max.calibre \
     ECO_RCX_MIN=$(ROOT)/$(KIT_UPDATE)/rcx/rules.openrcx.sky130A.min.calibre
@@ -36,10 +37,8 @@ KIT_ECO_KIT := ECO_DONT_USE=$(ROOT)/$(KIT_UPDATE)/dont_use.txt ECO_LAYER_RC=$(RO
 .PHONY: kit-eco eco-views
 
 kit-eco: kit-update $(ROOT)/$(BUILD)/$(FROZEN)/final.gds
-	$(MAKE) --no-print-directory eco-final $(KIT_ECO_KIT) ECO_OUT=$(KIT_ECO_FIRST) \
-	    ECO_INPUT=$(ROOT)/$(BUILD)/$(FROZEN)/final.odb
-	$(MAKE) --no-print-directory eco-final $(KIT_ECO_KIT) ECO_OUT=$(KIT_ECO_OUT) ECO_INPUT=$(KIT_ECO_FIRST)/final.odb \
-	    $(ECO2_OPTIONS)
+	$(MAKE) --no-print-directory eco-final $(KIT_ECO_KIT) ECO_OUT=$(KIT_ECO_OUT) \
+	    ECO_INPUT=$(ROOT)/$(BUILD)/$(FROZEN)/final.odb $(KIT_ECO_OPTIONS)
 
 # Views of the ECO'd design, timed with the kit update's Liberty and extraction rules
 eco-views: kit-eco

@@ -24,9 +24,14 @@ ECO_LAYER_RC ?=
 ECO_WIRE_SCALE ?=
 ECO_REANNOTATE ?= 0
 ECO_SIZING_ONLY ?= 0
+# ECO_CLOCK_STAGES = 1: after the setup rounds, the leaf delay stages in front of the failing
+# endpoints' capture and launch leaves are resized where that raises the worst setup slack
+# (flow/eco.tcl, leaf delay stages).
+ECO_CLOCK_STAGES ?= 0
 ECO_ENV = FLOW_OUT=$(ECO_OUT) SRAM_LIB=$(BACKEND_SRAM_LIB) ECO_DONT_USE=$(ECO_DONT_USE) \
     ECO_RCX_MAX=$(ECO_RCX_MAX) ECO_RCX_MIN=$(ECO_RCX_MIN) ECO_LAYER_RC=$(ECO_LAYER_RC) \
-    ECO_WIRE_SCALE="$(ECO_WIRE_SCALE)" ECO_REANNOTATE=$(ECO_REANNOTATE) ECO_SIZING_ONLY=$(ECO_SIZING_ONLY)
+    ECO_WIRE_SCALE="$(ECO_WIRE_SCALE)" ECO_REANNOTATE=$(ECO_REANNOTATE) ECO_SIZING_ONLY=$(ECO_SIZING_ONLY) \
+    ECO_CLOCK_STAGES=$(ECO_CLOCK_STAGES)
 
 # Extraction of both corners side by side, three threads each (tag, database). Each session
 # extracts and times only, because write_db after extraction corrupts the routing.
@@ -89,7 +94,9 @@ $(ECO_OUT)/reports/routed.png: $(ECO_OUT)/final.gds $(ROOT)/flow/routed_image.py
 # with the kept nets' extraction, every round only resizing cells (ECO2_OPTIONS; run
 # eco-sizing2, -0.494 to -0.161 ns extracted). With every move in the first round the pass read
 # -0.225 ns (run eco-size2), and with the options off -0.324 ns at sign-off (run eco-hold2).
-ECO2_OPTIONS ?= ECO_REANNOTATE=1 ECO_WIRE_SCALE="1.0 1.5" ECO_SIZING_ONLY=1
+# The leaf delay stages of the paths that still fail are resized after the sizing rounds
+# (ECO_CLOCK_STAGES, record clock-stages).
+ECO2_OPTIONS ?= ECO_REANNOTATE=1 ECO_WIRE_SCALE="1.0 1.5" ECO_SIZING_ONLY=1 ECO_CLOCK_STAGES=1
 ifeq ($(ECO_OUT),$(ROOT)/$(BUILD)/final)
 ECO2_OUT := $(ROOT)/$(BUILD)/final2
 ECO2_VARS := ECO_OUT=$(ECO2_OUT) ECO_INPUT=$(ECO_OUT)/final.odb $(ECO2_OPTIONS)

@@ -381,6 +381,136 @@ if {!$reannotate} {
         if {$wns >= 0} break
     }
 }
+
+# Leaf delay stages for the setup misses that sizing leaves (ECO_CLOCK_STAGES = 1)
+# The misses that remain after the sizing rounds run between leaves of one tile that hang on
+# different taps: on the worst path of run eco-sizing2 the capture leaf's sinks arrived 0.82 ns
+# before the launch leaf's at ss, and the clock reconvergence credit gave back only 0.52 ns.
+# The clock tree stage put delay stages in front of the early leaves, balanced on placement
+# parasitics (flow/cts.tcl, leaf balancing), and routing spread the leaves again. For the worst
+# failing endpoint, each delay stage in front of its capture leaf and its launch leaf is tried
+# at every size of clkbuf and clkdlybuf4s that is not don't-use, and the trial that raises the
+# worst setup slack most (or the total, at the same worst slack) is kept, as long as the worst
+# hold slack stays at or above min(0.05 ns, its value before). Endpoints are taken up to a
+# setup slack of 0.05 ns, the margin of the sizing rounds, since the resized stages' nets are
+# routed again. An endpoint that no trial helps is passed over. Resizing keeps every net and its extracted wiring, so each trial is judged
+# exactly, at ss and ff. Balancing every leaf to one target instead raised the tile skew less
+# and cost setup elsewhere (run leaf-balance-sta: -0.183 ns, TNS -2.58 ns, hold +0.009 ns).
+proc leaf_stages {inst} {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { return {} }
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return {} }
+    set stages {}
+    set current [$driver getInst]
+    while 1 {
+        set input [$current findITerm A]
+        if {$input eq "NULL"} { set input [$current findITerm CLK] }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set up [[$input getNet] getFirstOutput]
+        if {$up eq "NULL" || ![string match clk_leaf_delay_* [[$up getInst] getName]]} break
+        set current [$up getInst]
+        lappend stages $current
+    }
+    return $stages
+}
+proc slack_figure {command pattern} {
+    tee -quiet -variable text $command
+    if {![regexp $pattern $text -> value]} {
+        puts "eco: no figure in '$text'"
+        exit 1
+    }
+    return $value
+}
+proc clock_stage_round {} {
+    set stage_masters {}
+    foreach name {clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1
+                  clkdlybuf4s50_1} {
+        set name sky130_fd_sc_hd__$name
+        set banned 0
+        foreach pattern [concat $::flow_dont_use $::extra_dont_use] {
+            if {[string match $pattern $name]} { set banned 1 }
+        }
+        if {!$banned} { lappend stage_masters $name }
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    set wns [slack_figure { report_worst_slack -max -digits 4 } {worst slack max (\S+)}]
+    set tns [slack_figure { report_tns -digits 4 } {tns max (\S+)}]
+    set whs [slack_figure { report_worst_slack -min -digits 4 } {worst slack min (\S+)}]
+    set hold_floor [expr {min(0.05, $whs)}]
+    set passed_over {}
+    set resized {}
+    for {set step 0} {$step < 40} {incr step} {
+        set target ""
+        foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.05] {
+            set endpoint [get_property $path endpoint]
+            set startpoint [get_property $path startpoint]
+            if {[get_full_name $endpoint] in $passed_over} continue
+            set insts [list [[sta::sta_to_db_pin $endpoint] getInst]]
+            if {[get_property $startpoint is_port] == 0} {
+                lappend insts [[sta::sta_to_db_pin $startpoint] getInst]
+            }
+            set target [list [get_full_name $startpoint] [get_full_name $endpoint] $insts]
+            break
+        }
+        if {$target eq ""} break
+        lassign $target from to insts
+        set stages {}
+        foreach inst $insts { lappend stages {*}[leaf_stages $inst] }
+        set best ""
+        foreach stage [lsort -unique $stages] {
+            set current [[$stage getMaster] getName]
+            foreach master $stage_masters {
+                if {$master eq $current} continue
+                replace_cell [$stage getName] $master
+                set trial_wns [slack_figure { report_worst_slack -max -digits 4 } {worst slack max (\S+)}]
+                set trial_tns [slack_figure { report_tns -digits 4 } {tns max (\S+)}]
+                set trial_whs [slack_figure { report_worst_slack -min -digits 4 } {worst slack min (\S+)}]
+                replace_cell [$stage getName] $current
+                if {$trial_whs < $hold_floor} continue
+                if {$trial_wns > $wns + 0.001 || ($trial_wns >= $wns - 0.0005 && $trial_tns > $tns + 0.005)} {
+                    set best [list $stage $current $master]
+                    set wns $trial_wns
+                    set tns $trial_tns
+                    set whs $trial_whs
+                }
+            }
+        }
+        if {$best eq ""} {
+            lappend passed_over $to
+            puts "eco: clock stages: no stage helps $from to $to ([llength $stages] stages)"
+            continue
+        }
+        lassign $best stage current master
+        replace_cell [$stage getName] $master
+        lappend resized [list [$stage getName] $current $master]
+        puts "eco: clock stages: [$stage getName] $current to $master for $to: worst slack $wns, tns $tns, hold $whs"
+    }
+    unset_case_analysis [get_ports scan_en]
+    set handle [open $::report_dir/eco.rpt a]
+    puts $handle "clock stages resized [llength $resized], endpoints passed over [llength $passed_over]"
+    foreach entry $resized { puts $handle "clock stage [join $entry { }]" }
+    close $handle
+    # replace_cell leaves the estimator with nets that it has not seen, and the hold repair then
+    # stopped (EST-0104, run eco-stages2a); reading the kept nets' extraction again restores its
+    # state, and every resized stage keeps its nets and their pins.
+    reannotate_kept_nets
+    report_figures "after the clock stages"
+}
+# The flow's own don't-use list, for the clock stages and the drivers below
+set flow_dont_use {}
+set list_file [open $flow_dir/dont_use.txt]
+foreach line [split [read $list_file] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} { lappend flow_dont_use $line }
+}
+close $list_file
+set clock_stages [expr {[info exists ::env(ECO_CLOCK_STAGES)] && $::env(ECO_CLOCK_STAGES) eq "1"}]
+if {$clock_stages && !$reannotate} {
+    puts "eco: ECO_CLOCK_STAGES = 1 needs ECO_REANNOTATE = 1"
+    exit 1
+}
+if {$clock_stages} { clock_stage_round }
 repair_timing_estimated -hold -hold_margin 0.05 -max_buffer_percent 2
 if {$reannotate} { reannotate_kept_nets }
 
@@ -431,13 +561,6 @@ proc bigger_master {master dont_use} {
     }
     return NULL
 }
-set flow_dont_use {}
-set list_file [open $flow_dir/dont_use.txt]
-foreach line [split [read $list_file] "\n"] {
-    set line [string trim $line]
-    if {$line ne "" && ![string match "#*" $line]} { lappend flow_dont_use $line }
-}
-close $list_file
 set sized_up 0
 set buffered 0
 set_case_analysis 0 [get_ports scan_en]
