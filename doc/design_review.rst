@@ -221,7 +221,8 @@ Closure review
 The changes made after the RTL freeze for timing closure were reviewed the same
 way: the jet port register and the request port's registered transfer, the
 buffer trees of ``scan_en`` and the core reset with ``scan_en`` timed in
-shift, and the balancing of the clock leaves. The jet port and the request
+shift, the balancing of the clock leaves, and later the ECO's resizing of
+leaf delay stages (C10). The jet port and the request
 port were simulated alone (200,000 random cycles with stalls on both sides,
 resets in mid-transfer), and order, handshake and reset behaviour held. The
 new clock cells contain no cell that the late kit update bans.
@@ -272,3 +273,17 @@ new clock cells contain no cell that the late kit update bans.
        which ``scan_en`` does.
      - Comment corrected.
      - Reading only
+   * - C10
+     - medium
+     - The ECO's leaf delay step (record ``clock-stages``) makes a capture
+       leaf later or a launch leaf earlier to close a setup path. That can
+       break hold on the paths into the later leaf, setup on the paths out of
+       it, or the per-tile skew target, and a stage size the kit update bans
+       would stop the ECO'd design.
+     - Each trial is kept only if the worst setup slack of the whole design
+       rises and the worst hold slack, ss and ff, stays at 0.05 ns or above;
+       the sizes tried are those that neither the flow's nor the kit's
+       don't-use list names (no ``clkbuf_16``). The per-tile skew is not a
+       criterion of the step, and the own clock check measures it.
+     - Run ``eco-stages2`` (3 stages, +0.010 ns at ss, hold +0.051 ns),
+       sign-off hold at every corner, own clock check

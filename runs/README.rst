@@ -88,6 +88,15 @@ eco-sizing2              ECO repair    -0.164     -0.243     -         -        
 eco-sizing2 (timing)     sign-off      -0.161     -0.201     +0.051    -         -      65,496    eco-route.rst
 eco-sizing3              ECO repair    -0.206     -          -         -         -      65,496    eco-route.rst
 kit-eco-measure-size2    extraction    -0.643     -52.70     +0.043    -         -      65,496    kit-eco.rst
+eco-sizing2 (sign.)      sign-off      -0.161     -0.201     +0.051    -         0      65,496    eco-route.rst
+leaf-balance-sta         timing        -0.183     -2.575     +0.009    -         -      65,496    clock-stages.rst
+clock-stages-sta         timing        +0.042     0.000      +0.051    -         -      65,496    clock-stages.rst
+eco-stages2a             ECO repair    +0.023     0.000      -         -         -      65,496    clock-stages.rst
+eco-stages2              ECO repair    +0.023     0.000      +0.051    -         -      65,496    clock-stages.rst
+eco-stages2 (ext.)       extraction    +0.010     0.000      +0.051    -         0      65,496    clock-stages.rst
+kit-eco-pass1            ECO repair    -0.227     -4.289     +0.059    -         -      65,496    kit-eco.rst
+kit-eco-pass1 (ext.)     extraction    -0.389     -14.95     +0.059    -         0      65,496    kit-eco.rst
+kit-eco-measure-stages2  extraction    -0.328     -43.97     +0.043    -         -      65,496    kit-eco.rst
 =======================  ============  =========  =========  ========  ========  =====  ========  ======================
 
 Overflow is the global placer's final overflow at placement, and the global

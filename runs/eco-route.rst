@@ -704,21 +704,40 @@ run ``eco-size2`` until it has. Run ``eco-sizing3`` (final3z), the
 same on run ``eco-size2``'s result, judged -0.197 and then -0.206 ns and was
 stopped: sizing cannot shorten the buffer's net of the worst path.
 
+Full sign-off of run ``eco-sizing2`` (``make signoff`` with ``FROZEN`` = final2,
+commit 1e0b917, build/signoff_full; the longest check, DRC, ended 3,132 s after
+the start of ``signoff run``):
+
+.. code-block:: none
+
+   OPEN  slack        44 of 45 items passed, 605 s
+         fail setup/func/ss_100C_1v60: -0.16115 ns (at least 0), u_tile2/u_merge/candidate[61]$_DFF_P_/Q to
+         u_tile2/u_merge/candidate[37]$_DFF_P_/D; 5 of 28122 endpoints miss, by 0.2007 ns in all
+   PASS  macros       7 of 7 items passed, 358 s
+   PASS  drc          3 of 3 items passed, 3132 s
+   SIGNOFF OPEN palpa_rrg (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed, the macro check among them with the SRAM's LEF
+copy in place. The own checks passed the scan shift, the reset simulation
+and the targets, and failed the clock skew inside a tile at ss (0.665 to
+0.865 ns against 0.5 ns; 0.919 ns across ``clk``). The remaining misses were
+closed by resizing leaf delay stages (record ``clock-stages``, run
+``eco-stages2``), which is now the frozen design.
+
 What stands
 -----------
 
 ``make eco`` runs the one-session stage on the detailed route into
 build/final with the options off (the first pass of run
 ``make-signoff-clean2``), and a second pass on its result into build/final2
-with ``ECO2_OPTIONS`` (``ECO_REANNOTATE`` = 1, ``ECO_WIRE_SCALE`` = 1.0 1.5;
-run ``eco-size2``), which is the frozen design that ``make signoff`` signs
-off (``FROZEN`` = final2). The clock trunk is held through every route, the
-input's antennas are repaired in the first route, and both passes end DRC,
-LVS, routing and antenna clean at sign-off. Setup at ss is open at
--0.225 ns (19 endpoints, TNS -1.416 ns). Run ``eco-size2`` was made by the
-commands of flow/eco.mk's recipes on a copy of the scripts of commit
-6316403, whose repair with these options is that of the later commits; the
-first pass was made by the stage of commit 6c2357f, which with the options
-off repairs as the later ones do. Neither pass has been rebuilt by ``make``
-since, so that the same database comes back from a clean checkout is not
-shown.
+with ``ECO2_OPTIONS`` (``ECO_REANNOTATE`` = 1, ``ECO_WIRE_SCALE`` = 1.0 1.5,
+``ECO_SIZING_ONLY`` = 1, ``ECO_CLOCK_STAGES`` = 1; run ``eco-stages2``,
+record ``clock-stages``), which is the frozen design that ``make signoff``
+signs off (``FROZEN`` = final2). The clock trunk is held through every
+route, the input's antennas are repaired in the first route, and both passes
+end DRC, LVS, routing and antenna clean at sign-off. Run ``eco-stages2`` was
+made by the commands of flow/eco.mk's recipes on a copy of the scripts of
+commit 4f1b29f; the first pass was made by the stage of commit 6c2357f, which
+with the options off repairs as the later ones do. Neither pass has been
+rebuilt by ``make`` since, so that the same database comes back from a clean
+checkout is not shown.

@@ -185,3 +185,63 @@ Against the kit's own rules the same database signs off at -0.225 ns on 19
 endpoints, so the update costs 0.42 ns on this frozen design (0.36 ns on run
 ``eco-hold2``, 0.37 ns on the detailed route). The kit ECO has not run from
 this database.
+
+First pass on run ``eco-sizing2`` (run ``kit-eco-pass1``)
+--------------------------------------------------------
+
+``make kit-eco`` (two passes at the time, commit 1e0b917) started on run
+``eco-sizing2``, the frozen design of that commit. Its first pass is the
+stage with the options off, at the new capacitance and with the banned
+cells as don't-use. The input extraction measured the frozen design first:
+
+=====================================  ==================  ==================
+Figure (input, func)                   ss_100C_1v60        ff_n40C_1v95
+=====================================  ==================  ==================
+Setup worst slack                      -0.436 ns           +3.942 ns
+Setup TNS, failing endpoints           -43.211 ns, 316     0, 0
+Hold worst slack                       +0.223 ns           +0.043 ns
+Slew, capacitance violations           4, 0                0, 0
+=====================================  ==================  ==================
+
+Against the kit's own rules the same database signs off at -0.161 ns on 5
+endpoints, so the update costs 0.28 ns on it.
+
+==============================  ===========================================  =========
+Step                            Figure                                       Time
+==============================  ===========================================  =========
+Repair, resizer's view          -0.227 ns (TNS -4.289 ns), hold +0.059 ns    1,561 s
+Changed nets, new nets          1,873, 124                                   30 s
+Route, trunk held               0 violations                                 3,933 s
+Antenna rounds                  19 nets (25 diodes), 7 nets (7), then 0      2,789 s
+Extraction, ss                  -0.389 ns, 145 endpoints, TNS -14.954 ns,    139 s
+                                17 slew and 2 capacitance misses
+Extraction, ff                  +3.944 ns, hold +0.059 ns, no misses
+==============================  ===========================================  =========
+
+The resizer's view missed its extraction by 0.16 ns, as on the frozen
+design's first pass, and its new buffers left 17 slew misses. The second
+pass was not started: the frozen design changed to run ``eco-stages2``
+during this pass (record ``clock-stages``), so the kit ECO starts again from
+there, and this pass's result is kept only as this record.
+
+Measure first on run ``eco-stages2`` (run ``kit-eco-measure-stages2``)
+----------------------------------------------------------------------
+
+The frozen design is now run ``eco-stages2`` (record ``clock-stages``),
+which signs off setup at ss at +0.010 ns with the kit's own rules. The input
+extraction of the kit ECO (flow/eco_extract.tcl with the rules of
+build/kit_update/rcx) timed it before any change:
+
+=====================================  ==================  ==================
+Figure (input, func)                   ss_100C_1v60        ff_n40C_1v95
+                                       (maximum rules)     (minimum rules)
+=====================================  ==================  ==================
+Setup worst slack                      -0.328 ns           +3.942 ns
+Setup TNS, failing endpoints           -43.972 ns, 318     0, 0
+Hold worst slack                       +0.223 ns           +0.043 ns
+Slew, capacitance violations           4, 0                0, 0
+Banned instances, own target check     0 (whole design)
+=====================================  ==================  ==================
+
+So the update costs 0.34 ns on the frozen design. The hold figure at ff is
+below the 0.05 ns margin of the repair, and sign-off's limit is 0.
