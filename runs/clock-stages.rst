@@ -104,4 +104,78 @@ frozen design's second pass and the kit ECO's second pass both run it.
 Second pass with the stages (run ``eco-stages2``)
 -------------------------------------------------
 
-RESULTS
+Run ``eco-stages2`` is the frozen design's second pass again, on the same
+first pass (build/final), with ``ECO2_OPTIONS`` as they now stand: sizing
+rounds judged with the kept nets' extraction, then the leaf delay step. The
+commands of flow/eco.mk's recipes ran on a copy of the scripts, whose stage
+is that of commit 4f1b29f.
+
+The first attempt (run ``eco-stages2a``) stopped in the hold repair after
+the step, with ``[ERROR EST-0104] inconsistent parasitics state``:
+replace_cell had changed cells that the estimator had not seen. The step
+now reads the kept nets' extraction again at its end, as each setup round
+does, and a timing-only trial of the step followed by the hold repair ran
+clean on the same database.
+
+=====================================  ==================  ==================
+Step                                   eco-sizing2         eco-stages2
+=====================================  ==================  ==================
+Before the repair, extracted           -0.494 ns           -0.494 ns
+Sizing rounds, judged                  -0.225, -0.164,     the same
+                                       -0.164 ns
+Leaf delay step, judged                -                   +0.023 ns, 3
+                                                           stages, 4 endpoints
+                                                           passed over
+Hold, judged                           +0.051 ns           +0.051 ns
+Changed nets, new nets                 697, 4              702, 4
+Route                                  3,121 s, 0          2,356 s, 0
+                                       violations          violations
+Antenna rounds                         2 nets, then 0      3 nets, 1 net,
+                                                           then 0
+Extracted, ss                          -0.161 ns, 5        +0.010 ns, 0
+                                       endpoints           endpoints
+Extracted, ff                          hold +0.051 ns      hold +0.051 ns
+Slew, capacitance misses               0, 0                0, 0
+=====================================  ==================  ==================
+
+The sizing rounds repeated run ``eco-sizing2``'s exactly. The step then
+resized three stages, all three among the five of the trial above:
+
+.. code-block:: none
+
+   clock stages resized 3, endpoints passed over 4
+   clock stage clk_leaf_delay_3069 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s18_1
+   clock stage clk_leaf_delay_1678 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_1
+   clock stage clk_leaf_delay_3064 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+
+The routed and extracted result read +0.010 ns at ss, 13 ps under the
+judged view: the three stages' nets were routed again. It is the frozen
+design from here on (build/final2); run ``eco-sizing2`` is kept as
+build/final2z.
+
+Its ``make signoff`` (commit 9d8337c, build/signoff_full, runs/signoff.csv
+recorded) passed every check:
+
+.. code-block:: none
+
+   PASS  slack        45 of 45 items passed, 394 s
+   PASS  lvs          10 of 10 items passed, 1416 s
+   PASS  drc          3 of 3 items passed, 2291 s
+   SIGNOFF PASS palpa_rrg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=====================================  ==================  ==================
+Figure (sign-off)                      eco-sizing2         eco-stages2
+=====================================  ==================  ==================
+Setup, func, ss / tt / ff              -0.161 / +3.214 /   +0.010 / +3.215 /
+                                       +3.971 ns           +3.971 ns
+Hold, func, ss / tt / ff               +0.255 / +0.089 /   +0.254 / +0.089 /
+                                       +0.051 ns           +0.051 ns
+Setup, shift, ss                       +2.799 ns           +2.799 ns
+Power on the workload (estimate)       156.34 mW           156.34 mW
+IR drop (estimate)                     0.45%               0.45%
+=====================================  ==================  ==================
+
+The first run of this ``make signoff`` was stopped after its timing group
+failed on the stale pending row of setup at ss (``nothing fails under the
+pending row palpa_rrg:slack:setup/*: remove the row``), which the run had
+read before the row was removed; every timing item had passed.
