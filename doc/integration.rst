@@ -11,9 +11,11 @@ grid so that the chip's grid continues across it.
 
 Unless another run is named, figures come from the frozen design, run
 ``eco-stages2``: the detailed route of run ``backend-pass5`` repaired by the
-ECO stage in two passes, taken through the whole sign-off (commit @COMMIT@).
-@FROZEN_STATE@ The ECO'd design, run ``@KITRUN@``, takes the late kit update
-(section Frozen and ECO'd designs). Figures that rest on the SRAM's
+ECO stage in two passes, taken through the whole sign-off (commit 9d8337c).
+It is signed off (``SIGNOFF PASS``), with the clock skew inside a tile above
+its own target (section Clock tree). The ECO'd design, run
+``kit-eco-moves``, takes the late kit update (section Frozen and ECO'd
+designs) and has no sign-off yet, so its views are for trial integration. Figures that rest on the SRAM's
 typical-only timing and power view are marked as estimates.
 
 Outline
@@ -117,16 +119,18 @@ source script. The met4 straps that stop at an SRAM are not counted as feeds,
 although the chip can feed them too, so the figure errs on the high side.
 
 =========================  =============  ======================================
-Figure                     Limit          Run ``backend-pass4``
+Figure                     Limit          Frozen design, run ``eco-stages2``
 =========================  =============  ======================================
-IR drop, ``VDD``           3% per rail    0.44% (7.85 mV), estimate
-IR drop, ``VSS``           3% per rail    0.43% (7.67 mV), estimate
-Power on the workload      none           139.5 mW, estimate
+IR drop, ``VDD``           3% per rail    0.45% (8.15 mV), estimate
+IR drop, ``VSS``           3% per rail    0.44% (7.94 mV), estimate
+Power on the workload      none           156.3 mW, estimate
 Of which the eight SRAMs   none           72.7 mW, estimate
-Of which the clock trees   none           37.3 mW, estimate
+Of which the clock trees   none           53.4 mW, estimate
 =========================  =============  ======================================
 
 The worst drop on both rails is at the SRAM of layer 3 (2,881.25, 671.8 um).
+The clock trees draw 16 mW more than in run ``backend-pass4`` because of the
+3,112 leaf delay stages that balance the tree (section Clock tree).
 Power is taken on the testbench's workload run in the functional mode at
 tt_025C_1v80, with activity from a simulation without cell delays, so glitch
 power is left out. Each SRAM is modelled at 6 mW on top of the power that
@@ -189,22 +193,24 @@ means:
   itself would launch its word almost one insertion delay early and break
   hold at the block.
 
-For example, the ss timing model of run ``backend-pass4`` gives
-``jet_data[0]`` a setup constraint of -5.16 ns and a hold constraint of
-+5.59 ns against the rising edge at ``clk``. The sign-off of that run
-measured the port registers against their mean:
+For example, the ss timing model of the frozen design gives
+``jet_data[0]`` a setup constraint of -4.60 ns (rise) and a hold constraint
+of +4.68 ns against the rising edge at ``clk``. The own clock check of the
+frozen design measured the port registers against their mean:
 
 =================================================  ============  ============  ============
-Figure (sign-off, run ``backend-pass4``)           ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+Figure (own clock check, run ``eco-stages2``)      ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =================================================  ============  ============  ============
-``clk``, mean arrival of 268 port registers        8.00 ns       4.35 ns       2.81 ns
-``clk``, largest distance from that mean           0.32 ns       0.18 ns       0.12 ns
-``pclk``, mean arrival of 83 port registers        0.90 ns       0.50 ns       0.33 ns
-``pclk``, largest distance from that mean          0.02 ns       0.01 ns       0.01 ns
+``clk``, mean arrival of 58 port registers         8.23 ns       4.72 ns       3.22 ns
+``clk``, largest distance from that mean           0.16 ns       0.10 ns       0.07 ns
+``pclk``, mean arrival of 83 port registers        1.01 ns       0.58 ns       0.40 ns
+``pclk``, largest distance from that mean          0.01 ns       0.01 ns       0.01 ns
 =================================================  ============  ============  ============
 
-Sign-off limits the spread of the ``clk`` port registers to 0.5 ns
-about their mean, and all three corners meet it.
+The 58 ``clk`` port registers are those of the jet and request ports; the
+scan ports' registers are the chains' ends. Sign-off limits the spread of
+the ``clk`` port registers to 0.5 ns about their mean, and all three corners
+meet it.
 
 Clock tree
 ----------
@@ -220,27 +226,30 @@ mean arrivals, and the port registers are evened out last. The targets are
 0.5 ns of skew at ss among the sinks of one tap's region and 1.0 ns across
 all of ``clk``. The ``pclk`` tree is small and stays in the west block.
 
-Run ``backend-pass4`` was built before the leaf balancing was added. Its own
-clock check, on the platform's nominal extraction of the routed database,
-gave:
+The ECO's second pass resized three leaf delay stages to close the last
+setup paths (record ``clock-stages``). The own clock check of the frozen
+design, on the platform's nominal extraction of the routed database, gives:
 
 =====================================  ============  ============  ============
 Figure (own clock check)               ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =====================================  ============  ============  ============
-``clk`` insertion, 13,058 sinks        6.63 to 9.13  3.76 to 5.21  2.56 to 3.54
+``clk`` insertion, 13,124 sinks        7.88 to 8.80  4.53 to 5.02  3.08 to 3.42
                                        ns            ns            ns
-``clk`` skew                           2.50 ns       1.45 ns       0.98 ns
-SRAM clock pins                        7.35 to 9.03  4.19 to 5.15  2.86 to 3.49
+``clk`` skew (target 1.0 ns)           0.92 ns       0.49 ns       0.34 ns
+Skew inside a tile (target 0.5 ns)     0.67 to 0.73  0.39 to 0.44  0.25 to 0.31
                                        ns            ns            ns
-Port registers, largest distance       0.42 ns       0.25 ns       0.17 ns
-``pclk`` skew, 91 sinks                0.04 ns       0.03 ns       0.02 ns
+Skew in the west block                 0.86 ns       0.48 ns       0.30 ns
+SRAM clock pins                        8.19 to 8.75  4.68 to 5.02  3.20 to 3.42
+                                       ns            ns            ns
+Port registers, largest distance       0.16 ns       0.10 ns       0.07 ns
+``pclk`` skew, 91 sinks                0.03 ns       0.02 ns       0.01 ns
+Worst slew at a ``clk`` tree pin       0.20 ns       0.13 ns       0.10 ns
 =====================================  ============  ============  ============
 
-Run ``clock-leaves`` rebuilt only the tree stage, with the leaf balancing, on
-the same scan database. With placement parasitics its ``clk`` sinks arrive
-from 9.27 to 9.73 ns at ss, about 1 ns later than before, with 0.47 ns of
-skew. That run was not routed, and the routed figures of the current tree
-will come from the next full pass.
+The skew inside each tile and in the west block misses the 0.5 ns target at
+ss. The tree stage balanced the leaves to 0.47 ns on placement parasitics
+(run ``clock-leaves``), and routing spread them again. Timing at sign-off
+includes that skew, and all paths meet it.
 
 Resets
 ------
@@ -278,27 +287,29 @@ placement, and the RTL ties ``scan_out`` low, so the chains exist only in the
 layout netlists, and scan patterns must be run on those.
 
 =======  ========  ==================  ======================  ==================
-Chain    Clock     ``scan_in`` edge    ``scan_out`` edge       Flops in run
-                                                               ``backend-pass4``
+Chain    Clock     ``scan_in`` edge    ``scan_out`` edge       Flops, frozen
+                                                               design
 =======  ========  ==================  ======================  ==================
-0 to 7   ``clk``   west                east                    1,629 or 1,630
+0 to 7   ``clk``   west                east                    1,637 each
 8        ``pclk``  west                west                    88
 =======  ========  ==================  ======================  ==================
 
 To shift, the chip holds ``rst_n`` and ``presetn`` high, drives
 ``test_mode`` and ``scan_en`` high and runs both clocks at 20 MHz.
 ``test_mode`` opens all clock gates (``sky130_fd_sc_hd__sdlclkp``) and
-bypasses the reset synchronizers. The longest chain takes 1,630 cycles, or
-81.5 us, to load. Our shift simulation passes on all nine chains of the
-final netlist of run ``backend-pass4``.
+bypasses the reset synchronizers. The longest chain takes 1,637 cycles, or
+81.85 us, to load. The own shift simulation passes on all nine chains of the
+frozen design's final netlist (13,184 scan flops).
 
 ``scan_en`` reaches the scan-enable pins through a tree of ``buf_8``
 buffers built at global placement. The shift constraints give it an input
 budget of 20 ns on each clock, so the tester may change it up to 20 ns after
 the edge at the port registers, and the tree must settle before the next
-edge, 50 ns later. Sign-off times this path in the shift mode. Run
-``backend-pass4`` predates the tree and did not time it, so the settling
-figure will come from the next sign-off. The shift constraints leave
+edge, 50 ns later. Sign-off times this path in the shift mode. On the frozen
+design the worst ``scan_en`` path to a register has +17.68 ns of slack at ss
+(``u_apb/apb_state[2]``), so the tree and the setup time take about 12.3 ns after the 20 ns
+budget; the worst ``scan_en`` path of all is the gated ``scan_out[8]``,
++2.80 ns at ss against its 20 ns output budget. The shift constraints leave
 ``scan_en`` free, so the functional paths are timed at the 50 ns period as
 well.
 
@@ -363,8 +374,8 @@ met1 to met3 wire capacitance by 10%. The document Late kit update describes
 how the updated kit copy is made. The ECO takes the update on the routed
 database. It must leave no banned instance, meet all targets at the new
 capacitance and change under 5% of the standard cells, with no macro or pin
-moved. The frozen design already contains no banned cell (run
-``backend-pass4``).
+moved. The frozen design already contains no banned cell (own target check
+of run ``eco-stages2``).
 
 =====================================  =============================================================
 Item                                   ECO'd design against the frozen design
@@ -387,6 +398,10 @@ SDC                                    Same budgets, and the reference register 
 Extracted at ss with both rule sets, the frozen routed database goes from
 1,149.7 pF to 1,259.2 pF of wire capacitance (Late kit update, section
 Extraction rules), so the ECO'd SPEF and models will differ from the frozen
-ones on most nets. The ECO has not been run yet. Its timing, IR drop and
-power figures and its count of changed cells will be taken from its own
-sign-off run and set beside those of run ``backend-pass4``.
+ones on most nets. Measured first at the new capacitance, the frozen design
+reads -0.328 ns of setup at ss on 318 endpoints, with 4 slew misses (run
+``kit-eco-measure-stages2``). The ECO's pass (run ``kit-eco-moves``) reads
+-0.423 ns at ss on 82 endpoints in its own extraction, with hold +0.059 ns
+at ff and no slew or capacitance miss; it keeps the outline, the macros and
+the pins, and contains no banned cell. It is not signed off, so its timing
+models and SPEF are for trial integration only.

@@ -27,9 +27,13 @@ kit-update-selftest: $(KIT_UPDATE)/changes.txt
 # The stage of flow/eco.mk runs again with the banned cells as don't-use, the scaled placement
 # RC and the scaled extraction rules, in one pass on the frozen design into build/eco2, the
 # ECO'd design, with KIT_ECO_OPTIONS (record kit-eco). The repair rounds are judged with the
-# frozen design's wiring extracted at the new capacitance.
+# frozen design's wiring extracted at the new capacitance. The first round uses every move and
+# the next ones only resize, and the leaf delay stages of the paths that still fail are resized
+# last. From -0.328 ns, sizing alone stalled at -0.292 ns judged and the stages took it to
+# -0.272 ns (run kit-eco-sizing); with every move in the first round the rounds reached -0.097 ns
+# and the stages +0.007 ns (run kit-eco-moves).
 KIT_ECO_OUT := $(ROOT)/$(BUILD)/eco2
-KIT_ECO_OPTIONS ?= $(ECO2_OPTIONS)
+KIT_ECO_OPTIONS ?= ECO_REANNOTATE=1 ECO_WIRE_SCALE="1.0 1.5" ECO_CLOCK_STAGES=1
 KIT_ECO_KIT := ECO_DONT_USE=$(ROOT)/$(KIT_UPDATE)/dont_use.txt ECO_LAYER_RC=$(ROOT)/$(KIT_UPDATE)/setRC.tcl \
     ECO_RCX_MAX=$(ROOT)/$(KIT_UPDATE)/rcx/rules.openrcx.sky130A.max.calibre \
     ECO_RCX_MIN=$(ROOT)/$(KIT_UPDATE)/rcx/rules.openrcx.sky130A.min.calibre

@@ -96,7 +96,11 @@ eco-stages2              ECO repair    +0.023     0.000      +0.051    -        
 eco-stages2 (ext.)       extraction    +0.010     0.000      +0.051    -         0      65,496    clock-stages.rst
 kit-eco-pass1            ECO repair    -0.227     -4.289     +0.059    -         -      65,496    kit-eco.rst
 kit-eco-pass1 (ext.)     extraction    -0.389     -14.95     +0.059    -         0      65,496    kit-eco.rst
+eco-stages2 (sign.)      sign-off      +0.010     0          +0.051    -         0      65,496    clock-stages.rst
 kit-eco-measure-stages2  extraction    -0.328     -43.97     +0.043    -         -      65,496    kit-eco.rst
+kit-eco-sizing           ECO repair    -0.272     -2.715     +0.059    -         -      65,496    kit-eco.rst
+kit-eco-moves            ECO repair    +0.007     0.000      +0.059    -         -      65,496    kit-eco.rst
+kit-eco-moves (ext.)     extraction    -0.423     -8.473     +0.059    -         0      65,496    kit-eco.rst
 =======================  ============  =========  =========  ========  ========  =====  ========  ======================
 
 Overflow is the global placer's final overflow at placement, and the global
@@ -111,7 +115,7 @@ RTL freeze is declared at commit 01a39c3, the merge-step change (run
 the RTL before it. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 runs/signoff.csv holds the figures that ``signoff --record`` wrote for run
-``eco-size2``, the frozen design (before it, runs ``eco-hold2`` and ``backend-pass5``). The ECO repair rows give the resizer's own view after its repair (from run
+``eco-stages2``, the frozen design (before it, runs ``eco-sizing2``, ``eco-size2``, ``eco-hold2`` and ``backend-pass5``). The ECO repair rows give the resizer's own view after its repair (from run
 ``eco-reannotate2`` on, the judged view of record ``eco-route``, section "Fourth stage"),
 before the stage routes, and the ECO route rows the router's violations where
 the attempt ended. The detailed-route row of run ``make-signoff-clean2`` is the ECO's own extraction

@@ -179,3 +179,11 @@ The first run of this ``make signoff`` was stopped after its timing group
 failed on the stale pending row of setup at ss (``nothing fails under the
 pending row palpa_rrg:slack:setup/*: remove the row``), which the run had
 read before the row was removed; every timing item had passed.
+
+``signoff run signoff/palpa_rrg.toml -D final=build/final2 --release`` on the
+same database and commit (build/signoff_release) showed nothing open, the
+record check included:
+
+.. code-block:: none
+
+   SIGNOFF PASS palpa_rrg: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -187,7 +187,7 @@ endpoints, so the update costs 0.42 ns on this frozen design (0.36 ns on run
 this database.
 
 First pass on run ``eco-sizing2`` (run ``kit-eco-pass1``)
---------------------------------------------------------
+---------------------------------------------------------
 
 ``make kit-eco`` (two passes at the time, commit 1e0b917) started on run
 ``eco-sizing2``, the frozen design of that commit. Its first pass is the
@@ -219,7 +219,10 @@ Extraction, ff                  +3.944 ns, hold +0.059 ns, no misses
 ==============================  ===========================================  =========
 
 The resizer's view missed its extraction by 0.16 ns, as on the frozen
-design's first pass, and its new buffers left 17 slew misses. The second
+design's first pass, and its new buffers left 17 slew misses. The ECO
+sign-off's frozen check alone (``signoff run signoff/palpa_rrg_eco.toml -D
+frozen=build/final2z -D eco=<this pass> --only frozen``, 147 s) passed its 2
+items, with 124 cells added, 18 removed, 482 resized and 217 moved. The second
 pass was not started: the frozen design changed to run ``eco-stages2``
 during this pass (record ``clock-stages``), so the kit ECO starts again from
 there, and this pass's result is kept only as this record.
@@ -245,3 +248,73 @@ Banned instances, own target check     0 (whole design)
 
 So the update costs 0.34 ns on the frozen design. The hold figure at ff is
 below the 0.05 ns margin of the repair, and sign-off's limit is 0.
+
+One pass on the frozen design (runs ``kit-eco-sizing`` and ``kit-eco-moves``)
+-----------------------------------------------------------------------------
+
+Both start on run ``eco-stages2`` with the kit update, at the new
+capacitance, with the stage of commit 4f1b29f on a copy of the scripts, and
+both judge each setup round with the kept nets' extraction at the new
+capacitance and end with the leaf delay step (``ECO_CLOCK_STAGES``). Run
+``kit-eco-sizing`` only resizes (``ECO2_OPTIONS``); run ``kit-eco-moves``
+uses every move in its first round and resizes in the rounds after it, with
+a second round of every move when the worst slack stays negative.
+
+=====================================  ====================  ====================
+Step, judged at ss                     kit-eco-sizing        kit-eco-moves
+=====================================  ====================  ====================
+Before the repair                      -0.328 ns, TNS        -0.328 ns, TNS
+                                       -43.97 ns             -43.97 ns
+Round 1                                -0.286 ns (sizing)    -0.233 ns (every
+                                                             move; own view
+                                                             -0.216 ns)
+Rounds 2 and on                        -0.292 ns, then       -0.200, -0.091,
+                                       stopped gaining       -0.091 ns (sizing);
+                                                             -0.091 ns (every
+                                                             move), -0.097 ns
+Leaf delay step                        -0.272 ns, 9 stages,  +0.007 ns, 1 stage,
+                                       31 endpoints passed   2 endpoints passed
+                                       over                  over
+Hold after its repair                  +0.059 ns             +0.059 ns
+Repair time                            3,026 s               3,448 s
+Changed nets, new nets                 2,760, 8              2,978, 127
+=====================================  ====================  ====================
+
+The sizing-only pass stalled well short of closure: at the new capacitance,
+the 318 failing endpoints need more than resizing. Run ``kit-eco-sizing``
+was stopped in its route, since run ``kit-eco-moves`` had reached a judged
++0.007 ns and the two would have shared the machine to the end of the
+session. ``make kit-eco`` now runs the pass of run ``kit-eco-moves``
+(``KIT_ECO_OPTIONS``). Its 127 new nets are estimated in the judged view,
+and such nets came out longer once routed on the frozen design's second pass
+(record ``eco-route``, run ``eco-size2``), so its extraction can read lower.
+
+Run ``kit-eco-moves`` routed its changes with 0 violations (3,017 s),
+repaired 28, 3 and 1 antenna nets in three diode rounds (1,848 s) and ended
+with no antenna net; the whole pass took 8,507 s. Its own extraction at the
+new capacitance (build/eco2, renamed from the run's folder):
+
+=====================================  ==================  ==================
+Figure (ECO's own extraction, func)    ss_100C_1v60        ff_n40C_1v95
+=====================================  ==================  ==================
+Setup worst slack                      -0.423 ns           +3.949 ns
+Setup TNS, failing endpoints           -8.473 ns, 82       0, 0
+Hold worst slack                       +0.294 ns           +0.059 ns
+Slew, capacitance violations           0, 0                0, 0
+=====================================  ==================  ==================
+
+The judged view read +0.007 ns and the extraction -0.423 ns, the largest gap
+of any pass: the first round's 127 new nets were estimated and came out far
+longer once routed through the held wiring, as on run ``eco-size2``. The
+worst path is tile 1's merge step from ``candidate[59]`` to
+``candidate[44]``. The pass repaired the 4 slew misses and kept hold. Three of
+the ECO's own condition checks ran on it: ``check-eco-banned`` passed (no
+banned cell among 464,181 instances), ``check-eco-fixed`` passed (outline, 8
+macros and 165 pins as in the frozen database), and after ``make eco-views``
+(about 5 minutes) ``check-eco-lef`` passed (1 macro, 165 pins and 1,168 pin
+shapes as in the frozen abstract). The changed-cell check needs the ECO
+sign-off's report, and the ECO sign-off has not run.
+
+Next: a second pass of sizing rounds and the leaf delay step on this result,
+whose nets are now all extracted (the frozen design's second pass took
+-0.494 ns to +0.010 ns that way), then ``make signoff-eco``.
