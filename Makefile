@@ -11,7 +11,7 @@ export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
 
-.PHONY: all ci signoff signoff-eco model-test cases bench mutants coverage early check-floorplan clean
+.PHONY: all ci signoff signoff-frozen signoff-eco model-test cases bench mutants coverage early check-floorplan clean
 
 all: place
 
@@ -47,19 +47,25 @@ early: $(BUILD)/flow/3_global_place.odb
 
 ci: model-test formal mutants global-place early check-floorplan
 
-# Full sign-off of the frozen design, from a clean checkout to GDS and views
-# The figures go to runs/signoff.csv. The own checks run even when the command reports a
-# miss, and the target fails if either does.
+# Full sign-off of both designs, from a clean checkout to GDS and views: the frozen design
+# (signoff-frozen) and the kit update's ECO on it (signoff-eco). The figures go to
+# runs/signoff.csv. Each runs its own checks even when the command reports a miss, the ECO's
+# sign-off runs even when the frozen design's fails, and the target fails if any of them does.
+signoff:
+	status=0; $(MAKE) --no-print-directory signoff-frozen || status=1; \
+	    $(MAKE) --no-print-directory signoff-eco || status=1; exit $$status
+
 # The macro check reads the SRAM's LEF copy with its input gate areas (BACKEND_SRAM_LEF).
-signoff: $(ROOT)/$(BUILD)/$(FROZEN)/final.gds $(ROOT)/$(BUILD)/$(FROZEN)/reports/routed.png power-sources views \
+signoff-frozen: $(ROOT)/$(BUILD)/$(FROZEN)/final.gds $(ROOT)/$(BUILD)/$(FROZEN)/reports/routed.png power-sources views \
         $(BACKEND_SRAM_LEF)
 	signoff run signoff/palpa_rrg.toml -D final=$(BUILD)/$(FROZEN) --record --out $(BUILD)/signoff_full; status=$$?; \
 	    $(MAKE) own-checks RESET_NETLIST=$(BUILD)/$(FROZEN)/final.v || status=1; exit $$status
 
 # Sign-off of the kit update's ECO, started from the frozen design, with its own conditions
+# and the own checks of the frozen design run on it
 signoff-eco: kit-eco eco-views views $(BACKEND_SRAM_LEF)
 	signoff run signoff/palpa_rrg_eco.toml -D frozen=$(BUILD)/$(FROZEN) --record --out $(BUILD)/signoff_eco; status=$$?; \
-	    $(MAKE) eco-checks || status=1; exit $$status
+	    $(MAKE) eco-checks || status=1; $(MAKE) eco-own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/formal $(BUILD)/signoff_*

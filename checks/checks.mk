@@ -2,7 +2,7 @@
 
 CHECKS_TOP := $(abspath $(firstword $(MAKEFILE_LIST)))
 CHECKS_DIR := $(ROOT)/checks
-CHECKS_OUT := $(ROOT)/$(BUILD)/checks
+CHECKS_OUT ?= $(ROOT)/$(BUILD)/checks
 CHECKS_KIT := $(PDK_ROOT)/sky130A/libs.ref
 CHECKS_SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 CHECKS_SRAM_MODEL := $(CHECKS_OUT)/models/$(CHECKS_SRAM).v
@@ -21,6 +21,7 @@ CLOCK_ODB ?= $(BUILD)/$(FROZEN)/final.odb
 CLOCK_SPEF ?=
 CLOCK_RCX_RULES ?= $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 CLOCK_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_CELL_LIB_DIR ?=
 
 .PHONY: own-checks check-scan-shift check-reset check-targets check-clock checks-selftest
 
@@ -131,6 +132,7 @@ check-clock: $(CHECKS_SRAM_LIB)
 	fi; \
 	for corner in $(CLOCK_CORNERS); do \
 	    CLOCK_ODB=$$odb CLOCK_CORNER=$$corner CLOCK_PARASITICS=$$parasitics CLOCK_SRAM_LIB=$(CHECKS_SRAM_LIB) \
+	        CLOCK_CELL_LIB_DIR=$(CLOCK_CELL_LIB_DIR) \
 	        CLOCK_REPORT=$$out/$$corner.rpt timeout 1200 $(CHECKS_OPENROAD) $(CHECKS_DIR)/clock.tcl \
 	        >$$out/$$corner.log 2>&1 || failed=1; \
 	    test -f $$out/$$corner.rpt && awk '!/^over / || ++shown <= 10' $$out/$$corner.rpt || { echo "no report at $$corner"; failed=1; }; \

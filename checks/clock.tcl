@@ -3,7 +3,12 @@ set corner $::env(CLOCK_CORNER)
 set parasitics $::env(CLOCK_PARASITICS)
 set report_file $::env(CLOCK_REPORT)
 set root [file dirname [file dirname [file normalize [info script]]]]
-set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+# CLOCK_CELL_LIB_DIR names another folder of the cell Liberty files, such as the kit update's copy.
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+if {[info exists ::env(CLOCK_CELL_LIB_DIR)] && $::env(CLOCK_CELL_LIB_DIR) ne ""} {
+    set cell_lib_dir $::env(CLOCK_CELL_LIB_DIR)
+}
+set cell_lib $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
 set sram_lib $::env(CLOCK_SRAM_LIB)
 set sdc_slew_limit 1.5
 set clock_skew_limit 1.0

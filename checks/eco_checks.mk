@@ -9,11 +9,11 @@ ECO_CHECKS_OUT ?= $(ROOT)/$(BUILD)/checks/eco
 ECO_CHECKS_OPENROAD := openroad -python -exit -no_init -no_splash -threads 4
 
 ECO_CHECK_DONT_USE ?= $(BUILD)/kit_update/dont_use.txt
-ECO_CHECK_NETLIST ?= $(BUILD)/eco2/final.v
+ECO_CHECK_NETLIST ?= $(BUILD)/eco3/final.v
 ECO_CHECK_REPORT ?= $(BUILD)/signoff_eco/report.json
 FROZEN ?= final2
 ECO_CHECK_FROZEN_ODB ?= $(BUILD)/$(FROZEN)/final.odb
-ECO_CHECK_ODB ?= $(BUILD)/eco2/final.odb
+ECO_CHECK_ODB ?= $(BUILD)/eco3/final.odb
 ECO_CHECK_FROZEN_LEF ?= $(BUILD)/views/palpa_rrg.lef
 ECO_CHECK_LEF ?= $(BUILD)/eco_views/palpa_rrg.lef
 ECO_CHECK_FROZEN_NETLIST ?= $(BUILD)/$(FROZEN)/final.v

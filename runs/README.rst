@@ -101,6 +101,10 @@ kit-eco-measure-stages2  extraction    -0.328     -43.97     +0.043    -        
 kit-eco-sizing           ECO repair    -0.272     -2.715     +0.059    -         -      65,496    kit-eco.rst
 kit-eco-moves            ECO repair    +0.007     0.000      +0.059    -         -      65,496    kit-eco.rst
 kit-eco-moves (ext.)     extraction    -0.423     -8.473     +0.059    -         0      65,496    kit-eco.rst
+kit-eco-pass2            ECO repair    +0.044     0.000      +0.059    -         -      65,496    kit-eco.rst
+kit-eco-pass2 (ext.)     extraction    -0.845     -50.27     +0.058    -         0      65,496    kit-eco.rst
+kit-eco-pass3            ECO repair    +0.046     0.000      +0.058    -         -      65,496    kit-eco.rst
+kit-eco-pass3 (ext.)     extraction    +0.047     0.000      +0.058    -         0      65,496    kit-eco.rst
 =======================  ============  =========  =========  ========  ========  =====  ========  ======================
 
 Overflow is the global placer's final overflow at placement, and the global

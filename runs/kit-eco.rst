@@ -318,3 +318,89 @@ sign-off's report, and the ECO sign-off has not run.
 Next: a second pass of sizing rounds and the leaf delay step on this result,
 whose nets are now all extracted (the frozen design's second pass took
 -0.494 ns to +0.010 ns that way), then ``make signoff-eco``.
+
+Second pass on run ``kit-eco-moves`` (run ``kit-eco-pass2``)
+-------------------------------------------------------------
+
+The second pass runs the stage on build/eco of run ``kit-eco-moves`` with the
+frozen design's second-pass options (``ECO2_OPTIONS``: sizing rounds judged
+with every kept net extracted, then the leaf delay stages), at the new
+capacitance, commit 80487dc on a copy of the scripts. Its input extraction
+is the first pass's own (-0.423 ns, 82 endpoints).
+
+=====================================  =====================================
+Step, judged at ss                     kit-eco-pass2
+=====================================  =====================================
+Before the repair                      -0.423 ns, TNS -8.473 ns
+Sizing rounds 1 to 3                   -0.048, -0.027, -0.027 ns
+Leaf delay step                        +0.044 ns, 2 stages resized
+Hold after its repair                  +0.059 ns
+Changed nets rerouted, new nets        554, 2
+Repair, route, antennas                654 s, 1,264 s, 617 s (3 antenna
+                                       nets in one diode round)
+=====================================  =====================================
+
+The worst path of the first pass was a new buffer of its first round
+(``rebuffer7244``, buf_2) driving 0.118 pF at a 0.90 ns slew; with its net
+extracted, the sizing rounds could size it. The pass routed with 0 violations,
+but its own extraction read far worse:
+
+=====================================  ==================  ==================
+Figure (ECO's own extraction, func)    ss_100C_1v60        ff_n40C_1v95
+=====================================  ==================  ==================
+Setup worst slack                      -0.845 ns           +3.947 ns
+Setup TNS, failing endpoints           -50.27 ns, 162      0, 0
+Hold worst slack                       +0.294 ns           +0.058 ns
+Slew, capacitance violations           13, 2               0, 0
+=====================================  ==================  ==================
+
+Cause, from the extracted capacitance of every net before and after the pass
+(input and final SPEF at ss): of 79,857 nets, only three grew by more than
+0.02 pF, and they are the three nets that the detailed route left over the
+antenna ratio and that got a diode (reports/antenna_eco_1.rpt). The diode
+round destroys the whole wiring of such a net and routes it again through
+the held wiring of its neighbours. ``u_tile1/even_list_rects[160]``, the Q of
+``u_tile1/u_merge/g_entry[5].entry[0]`` (sdfxtp_2) to eight loads over about
+325 um, went from 0.096 pF to 0.243 pF; its driver's output slew reached
+2.0 ns and the path through it to ``candidate[52]`` read -0.845 ns. The two
+others, in tile 2, grew by 0.044 and 0.037 pF. The 551 nets rerouted for
+resizing stayed within 0.011 pF of their input wiring. On the first pass the
+same happened on a smaller scale: of its 29 antenna nets that kept their
+names, seven grew by 0.02 to 0.067 pF.
+
+So the repair's judgement is exact up to the diode round, which the stage
+does not judge again. A third pass takes the nets as routed.
+
+Third pass on run ``kit-eco-pass2`` (run ``kit-eco-pass3``)
+-----------------------------------------------------------
+
+The same options on the second pass's result, with the detoured nets now
+extracted, commit 80487dc on a copy of the scripts. Before its setup rounds,
+the stage's slew and capacitance repair resized 2 cells and added 1 buffer
+for the 13 slew and 2 capacitance misses of the input. The sizing loop then
+stopped after one round (26 cells up, -0.074 ns judged), and the leaf delay
+step resized 4 stages to +0.046 ns judged, with hold +0.058 ns. The pass
+rerouted 94 changed nets with 0 violations and no antenna net, so no diode
+round ran; it took 1,096 s. Its own extraction at the new capacitance
+(build/eco3, renamed from the run's folder):
+
+=====================================  ==================  ==================
+Figure (ECO's own extraction, func)    ss_100C_1v60        ff_n40C_1v95
+=====================================  ==================  ==================
+Setup worst slack                      +0.047 ns           +3.947 ns
+Setup TNS, failing endpoints           0, 0                0, 0
+Hold worst slack                       +0.290 ns           +0.058 ns
+Slew, capacitance violations           0, 0                0, 0
+=====================================  ==================  ==================
+
+With no diode round, the judged +0.046 ns and the extraction agree within
+1 ps. ``make kit-eco`` now runs the three passes (build/eco, build/eco2 and
+build/eco3, the ECO'd design), and the ECO's sign-off and own checks read
+build/eco3. The folders of runs ``kit-eco-moves``, ``kit-eco-pass2`` and
+``kit-eco-pass3`` were renamed to build/eco, build/eco2 and build/eco3, so
+``make`` takes them as built; ``make kit-eco`` from an empty build folder
+has not run.
+
+Weakness left in the stage: the diode round is not judged again. When the
+detailed route leaves antenna nets, their full reroute can detour (run
+``kit-eco-pass2``), and only the next pass's extraction shows it.

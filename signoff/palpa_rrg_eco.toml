@@ -5,7 +5,7 @@ design = "design.json"
 # (-D frozen=..., -D eco=...)
 [vars]
 frozen = "build/final2"
-eco = "build/eco2"
+eco = "build/eco3"
 
 # The ECO starts from the frozen routed database and keeps the frozen synthesized netlist, so
 # equivalence is judged against the same reference.
