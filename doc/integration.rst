@@ -14,9 +14,11 @@ Unless another run is named, figures come from the frozen design, run
 ECO stage in two passes, taken through the whole sign-off (commit 9d8337c).
 It is signed off (``SIGNOFF PASS``), with the clock skew inside a tile above
 its own target (section Clock tree). The ECO'd design, run
-``kit-eco-moves``, takes the late kit update (section Frozen and ECO'd
-designs) and has no sign-off yet, so its views are for trial integration. Figures that rest on the SRAM's
-typical-only timing and power view are marked as estimates.
+``kit-eco-pass3``, takes the late kit update (section Frozen and ECO'd
+designs) and is signed off at the kit update's Liberty and extraction rules
+(``SIGNOFF PASS``, commit 81b757e), with the same clock skew miss. Figures
+that rest on the SRAM's typical-only timing and power view are marked as
+estimates.
 
 Outline
 -------
@@ -397,11 +399,35 @@ SDC                                    Same budgets, and the reference register 
 
 Extracted at ss with both rule sets, the frozen routed database goes from
 1,149.7 pF to 1,259.2 pF of wire capacitance (Late kit update, section
-Extraction rules), so the ECO'd SPEF and models will differ from the frozen
-ones on most nets. Measured first at the new capacitance, the frozen design
-reads -0.328 ns of setup at ss on 318 endpoints, with 4 slew misses (run
-``kit-eco-measure-stages2``). The ECO's pass (run ``kit-eco-moves``) reads
--0.423 ns at ss on 82 endpoints in its own extraction, with hold +0.059 ns
-at ff and no slew or capacitance miss; it keeps the outline, the macros and
-the pins, and contains no banned cell. It is not signed off, so its timing
-models and SPEF are for trial integration only.
+Extraction rules), so the ECO'd SPEF and models differ from the frozen ones
+on most nets. Measured first at the new capacitance, the frozen design reads
+-0.328 ns of setup at ss on 318 endpoints, with 4 slew misses (run
+``kit-eco-measure-stages2``). The ECO takes it in three passes (``make
+kit-eco``, build/eco3 is the ECO'd design; record kit-eco), and its own
+sign-off (``make signoff-eco``, run ``kit-eco-pass3``, commit 81b757e) gives:
+
+=====================================  ==========================  ==========================
+Figure                                 Frozen design,              ECO'd design,
+                                       run ``eco-stages2``         run ``kit-eco-pass3``
+=====================================  ==========================  ==========================
+Liberty and extraction rules           the kit's                   the kit update's
+Setup, func, ss / tt / ff              +0.010 / +3.21 / +3.97 ns   +0.047 / +3.17 / +3.95 ns
+Hold, worst corner (ff)                +0.051 ns                   +0.058 ns
+Shift mode, ss (``scan_out[8]``)       +2.80 ns                    +2.36 ns
+IR drop, ``VDD`` / ``VSS``             0.45% / 0.44%, estimate     0.45% / 0.44%, estimate
+Power on the workload                  156.3 mW, estimate          157.5 mW, estimate
+Clock skew in a tile, ss (own check)   0.67 to 0.73 ns, west       0.67 to 0.78 ns, west
+                                       block 0.86 ns               block 0.90 ns
+Clock skew across ``clk``, ss          0.92 ns                     0.90 ns
+Port registers about their mean, ss    0.16 ns                     0.14 ns
+Standard cells changed                 -                           2.05% of 86,933 (126 added,
+                                                                   13 removed, 1,127 resized,
+                                                                   512 moved)
+Banned instances                       0                           0
+=====================================  ==========================  ==========================
+
+The ECO keeps the outline, the macros and the pins, and its abstract matches
+the frozen one in outline and pins (own checks ``check-eco-fixed`` and
+``check-eco-lef``). The scan chains keep their lengths (own shift check on
+the ECO'd netlist), and the resets are unchanged (own reset check). A chip
+that takes the kit update uses the ECO'd views from ``make eco-views``.

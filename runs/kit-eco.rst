@@ -404,3 +404,49 @@ has not run.
 Weakness left in the stage: the diode round is not judged again. When the
 detailed route leaves antenna nets, their full reroute can detour (run
 ``kit-eco-pass2``), and only the next pass's extraction shows it.
+
+Sign-off of the ECO'd design (run ``kit-eco-pass3``, ``make signoff-eco``)
+--------------------------------------------------------------------------
+
+``make signoff-eco`` at commit 81b757e found the three passes built, wrote
+the ECO'd views (build/eco_views) and ran ``signoff run
+signoff/palpa_rrg_eco.toml -D frozen=build/final2 --record``, then the
+ECO's condition checks and the own checks on build/eco3. It took 49
+minutes in all (the command's DRC 2,242 s, LVS 1,400 s). The command gives
+``SIGNOFF PASS palpa_rrg_eco: 30 passed``; runs/signoff.csv holds its
+figures under ``palpa_rrg_eco``.
+
+=====================================  =====================================
+Figure (sign-off, kit update)          ECO'd design, run ``kit-eco-pass3``
+=====================================  =====================================
+Setup, func, ss / tt / ff              +0.047 / +3.174 / +3.947 ns
+Hold, func and shift, worst corner     +0.058 ns (ff)
+Shift mode, ss                         +2.359 ns (scan_en to scan_out[8])
+Slew, capacitance, fanout              0, 0, 0 pins over
+Antenna, DRC, LVS                      0 nets, clean, clean
+IR drop, VDD / VSS                     0.454% / 0.442% (8.17 mV)
+Power on the workload (tt, estimate)   157.5 mW
+Wire capacitance, ss / ff              1,305 pF / 1,054 pF
+Frozen check                           0 pin and 0 outline changes; 126
+                                       cells added, 13 removed, 1,127
+                                       resized, 512 moved
+Changed standard cells                 2.05% of 86,933 (limit under 5%)
+=====================================  =====================================
+
+The own checks on the same build (``make signoff-eco`` runs them after the
+command):
+
+- ``check-eco-banned`` passed: no banned cell among 464,136 instances.
+- ``check-eco-changes`` passed: 1,778 of 86,933 standard cells of the frozen
+  design changed, 2.05%.
+- ``check-eco-fixed`` passed: outline, 8 macros and 165 pins as in the
+  frozen database.
+- ``check-eco-lef`` passed: 1 macro, 165 pins and 1,168 pin shapes as in the
+  frozen abstract.
+- Scan shift through all nine chains of the ECO'd netlist, the reset
+  simulation of the RTL and of the ECO'd netlist, and the targets passed.
+- The clock check fails as on the frozen design: skew at ss of 0.672 to
+  0.784 ns inside the tiles and 0.904 ns in the west block against 0.5 ns;
+  0.904 ns across ``clk`` (target 1.0 ns), port registers 0.138 ns about
+  their mean, clock-pin slew 0.210 ns; tt and ff meet every target. The row
+  ``clock_skew_eco`` of signoff/pending carries it.
