@@ -287,3 +287,13 @@ new clock cells contain no cell that the late kit update bans.
        criterion of the step, and the own clock check measures it.
      - Run ``eco-stages2`` (3 stages, +0.010 ns at ss, hold +0.051 ns),
        sign-off hold at every corner, own clock check
+
+The late kit update's ECO (record ``kit-eco``) changes neither the
+architecture nor the floorplan: it resizes and adds standard cells on the
+routed database of the frozen design, and its own checks hold the outline,
+the macros, the pins and the abstract to the frozen design's
+(``check-eco-fixed``, ``check-eco-lef``), so it adds no row. Its leaf delay
+step is row C10, applied at the kit update's capacitance with the kit
+update's don't-use list: its three passes (runs ``kit-eco-moves``,
+``kit-eco-pass2`` and ``kit-eco-pass3``) resized 6 stages, and the ECO'd
+design signs off with hold +0.058 ns.
