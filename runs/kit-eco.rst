@@ -398,8 +398,10 @@ With no diode round, the judged +0.046 ns and the extraction agree within
 build/eco3, the ECO'd design), and the ECO's sign-off and own checks read
 build/eco3. The folders of runs ``kit-eco-moves``, ``kit-eco-pass2`` and
 ``kit-eco-pass3`` were renamed to build/eco, build/eco2 and build/eco3, so
-``make`` takes them as built; ``make kit-eco`` from an empty build folder
-has not run.
+``make`` takes them as built. ``make kit-eco`` at commit 61aa7bb, in a build
+folder holding only the frozen design and the stages before it, later rebuilt
+all three passes identically in 3 hours 51 minutes (run
+``make-rebuild-kit``, record ``make-signoff-clean``).
 
 Weakness left in the stage: the diode round is not judged again. When the
 detailed route leaves antenna nets, their full reroute can detour (run

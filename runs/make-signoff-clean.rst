@@ -78,3 +78,102 @@ The run was stopped at the end of the session, in the second ECO pass, so
 machine's speed it needs about seven hours (4 h 11 min to the routed
 database, about 1 h 40 min for the two ECO passes and about 45 minutes for
 ``signoff run``, the views and the own checks).
+
+ECO passes and sign-offs rebuilt by make
+----------------------------------------
+
+The two clean runs above rebuilt the routed database; the ECO passes on it
+had been made by the commands of flow/eco.mk on copies of the scripts, and
+their folders renamed into place. Runs ``make-rebuild-frozen`` and
+``make-rebuild-kit`` rebuilt every pass with ``make`` from the files of
+commit 61aa7bb and compared each result with the database that was signed
+off. Each ran in a clone of its own with a build folder of its own, beside
+the other, on 6 threads per stage as pinned in the makefiles. In each clone
+every checked-out file was dated before the build files that were copied
+in, so ``make`` rebuilt exactly the targets that were missing.
+
+- ``make-rebuild-frozen`` was given the placement folder (build/flow) and the
+  detailed route (build/backend) and ran ``make build/final2/final.gds``:
+  both passes of the frozen design (build/final, build/final2), then ``make
+  signoff-frozen``.
+- ``make-rebuild-kit`` was given build/flow, build/backend, build/final and
+  build/final2 and ran ``make kit-eco``: the kit update's copy and the three
+  passes of the ECO'd design (build/eco, build/eco2, build/eco3), then
+  ``make signoff-eco``.
+
+No file that the stages up to the detailed route read has changed since
+commit 6c2357f, whose clean run (``make-signoff-clean2``) rebuilt that routed
+database exactly; the commits since change only the ECO stage, its options
+and the checks.
+
+Each pass's netlist (final.v), DEF (final.def, without its date line), both
+extractions of its result (final_ss_100C_1v60.spef and final_ff_n40C_1v95.spef,
+without their date lines) and each pass's extracted input were compared byte
+for byte with the working build, and the GDS with KLayout's ``strmcmp``, since
+the stream's own time stamps differ. The comparison, given the frozen
+design's second pass against the kit ECO's first, reported all five files as
+different.
+
+=========================  ===============  ==============================
+Pass                       ECO stage time   Compared with the working build
+=========================  ===============  ==============================
+build/final (frozen, 1)    3,805 s          netlist, DEF, GDS identical
+build/final2 (frozen, 2)   3,846 s          all identical
+build/eco (kit, 1)         7,872 s          all identical
+build/eco2 (kit, 2)        3,623 s          all identical
+build/eco3 (kit, 3)        1,656 s          all identical
+=========================  ===============  ==============================
+
+Every extraction took 83 to 121 s. The frozen design's two passes took
+2 hours 13 minutes from the detailed route to the second pass's GDS, and the
+kit ECO 3 hours 51 minutes from the frozen design to the third pass's GDS,
+both while the other ran.
+
+The first pass writes no extraction of its result; the second pass's
+extracted input is that extraction, and it was identical.
+
+``make signoff-frozen`` on the rebuilt frozen design took 58 minutes, while
+the kit ECO's second and third passes ran beside it, and gives::
+
+    SIGNOFF PASS palpa_rrg: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock check is not applicable only because the clone lies outside the
+project's folder, where the command finds no lock to compare; in the project
+it passes. ``--record`` wrote runs/signoff.csv with no change to a figure
+(setup at ss +0.010 ns, hold +0.051 ns, power 156.3 mW). Its own checks pass
+the scan shift through all nine chains, the reset simulation on the RTL and
+the netlist and the targets, and the clock check fails the skew inside a tile
+at ss with the same figures as before (0.666 to 0.734 ns in the tiles,
+0.864 ns in the west block; row ``clock_skew``).
+
+The frozen design's views that ``make signoff-frozen`` wrote (abstract,
+netlists with and without supplies, the three timing models, both SDC files
+and the SPEF) are identical to those of the working build once the lines
+holding a date are left out.
+
+``make signoff-eco`` on the rebuilt ECO'd design, started after the kit ECO
+and the frozen sign-off had ended, gives::
+
+    SIGNOFF PASS palpa_rrg_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Again only the lock check is not applicable, for the same reason (30 passed
+in the project). runs/signoff.csv came out with no change to a figure
+(setup at ss +0.047 ns, hold +0.058 ns, 2.05% of the standard cells
+changed, power 157.5 mW). The ECO's condition checks pass: no banned cell
+among 464,136 instances, 1,778 of 86,933 standard cells of the frozen design
+changed (2.05%, under 5%), outline, macros and pins unchanged, and the
+ECO'd abstract matches the frozen one.
+Its own checks pass the scan shift, the reset simulation and the targets on
+the ECO'd design, and the clock check fails the skew inside a tile at ss as
+before (0.672 to 0.784 ns in the tiles, 0.904 ns in the west block; row
+``clock_skew_eco``). The whole target took 69 minutes, views included.
+
+So every database that the two sign-offs judged is what ``make`` builds from
+the committed files: the detailed route from an empty build folder (run
+``make-signoff-clean2``), and from it the frozen design, the ECO'd design,
+their views, sign-offs and own checks (these two runs). Added up on this
+machine, a ``make signoff`` from an empty build folder takes about 12 hours
+20 minutes (4 hours 11 minutes, 2 hours 13 minutes, 3 hours 51 minutes, 58
+and 69 minutes, with the pieces that ran side by side counted in full),
+longer than one working session here, so it has not run in one go and has
+no single timed verdict.

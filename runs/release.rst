@@ -39,4 +39,7 @@ So ``signoff run --release`` shows nothing open on either design. Outside
 the command, the own clock check's skew inside a tile at ss misses its
 0.5 ns target on both (rows ``clock_skew`` and ``clock_skew_eco`` of
 signoff/pending), and ``make signoff`` from a clean checkout has not run in
-one go.
+one go. After the release, ``make`` at commit 61aa7bb rebuilt every ECO pass
+of both designs identically and both sign-offs gave SIGNOFF PASS again
+(runs ``make-rebuild-frozen`` and ``make-rebuild-kit``, record
+``make-signoff-clean``).
