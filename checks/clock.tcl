@@ -86,6 +86,15 @@ proc liberty_limit {master pin} {
 proc tree_cell {master} {
     return [regexp {__(clkbuf|buf|clkinv|inv|clkinvlp|clkdlybuf4s[0-9]+|sdlclkp|dlclkp)_[0-9]+$} [$master getName]]
 }
+# A buffer or inverter whose outputs drive no net is a dummy load, not a sink
+set dummy_loads {}
+proc dummy_load {inst} {
+    if {![regexp {__(clkbuf|buf|bufinv|clkinv|inv|clkinvlp)_[0-9]+$} [[$inst getMaster] getName]]} { return 0 }
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { return 0 }
+    }
+    return 1
+}
 proc clock_tree {port} {
     set tree_pins {}
     set sinks {}
@@ -106,8 +115,12 @@ proc clock_tree {port} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
                 }
-            } elseif {![string match sky130_fd_sc_hd__diode_* [$master getName]]} {
+            } elseif {[string match sky130_fd_sc_hd__diode_* [$master getName]]} {
                 # Antenna diodes hang on tree nets from the trunk down, and are no sinks.
+            } elseif {[dummy_load $inst]} {
+                # The tree builder's dummy loads (clkload*) trim a net's load and clock nothing.
+                lappend ::dummy_loads $name
+            } else {
                 lappend sinks $name
             }
         }
@@ -180,6 +193,10 @@ foreach clock {clk pclk} {
         continue
     }
     summary "$clock sinks" $values
+    if {[llength $::dummy_loads]} {
+        line [format "%-28s %6d   (not sinks: buffers whose outputs drive nothing)" "$clock dummy loads" [llength $::dummy_loads]]
+        set ::dummy_loads {}
+    }
     if {$clock eq "clk"} {
         # Skew targets of the specification (section Clock tree), at every corner. The
         # tighter target holds inside each tile and inside the west block and the east end.

@@ -108,6 +108,7 @@ kit-eco-pass3 (ext.)     extraction    +0.047     0.000      +0.058    -        
 kit-eco-pass3 (sign.)    sign-off      +0.047     0          +0.058    -         0      65,496    kit-eco.rst
 make-rebuild-frozen      sign-off      +0.010     0          +0.051    -         0      65,496    make-signoff-clean.rst
 make-rebuild-kit         sign-off      +0.047     0          +0.058    -         0      65,496    make-signoff-clean.rst
+clock-check-dummy-loads  own check     -          -          -         -         -      65,496    skew-trim.rst
 =======================  ============  =========  =========  ========  ========  =====  ========  ======================
 
 Overflow is the global placer's final overflow at placement, and the global
