@@ -225,22 +225,24 @@ one eighth of the strip, and each SRAM clock pin has a separate buffer at
 the depth of the registers. After the tree is built, each leaf that is early
 gets a chain of clock delay cells, up to the 97th percentile of the leaves'
 mean arrivals, and the port registers are evened out last. The targets are
-0.5 ns of skew at ss among the sinks of one tap's region and 1.0 ns across
-all of ``clk``. The ``pclk`` tree is small and stays in the west block.
+0.5 ns of skew at ss among the sinks of one tile, of the west block and of
+the east end, and 1.0 ns across all of ``clk``. The ``pclk`` tree is small and stays in the west block.
 
 The ECO's second pass resized three leaf delay stages to close the last
 setup paths (record ``clock-stages``). The own clock check of the frozen
-design, on the platform's nominal extraction of the routed database, gives:
+design, on the platform's nominal extraction of the routed database, gives
+the following (run ``clock-check-dummy-loads``: the sinks are the registers'
+and SRAMs' clock pins, without the tree builder's 863 dummy loads):
 
 =====================================  ============  ============  ============
 Figure (own clock check)               ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =====================================  ============  ============  ============
-``clk`` insertion, 13,124 sinks        7.88 to 8.80  4.53 to 5.02  3.08 to 3.42
+``clk`` insertion, 13,114 sinks        8.02 to 8.80  4.54 to 5.02  3.08 to 3.42
                                        ns            ns            ns
-``clk`` skew (target 1.0 ns)           0.92 ns       0.49 ns       0.34 ns
+``clk`` skew (target 1.0 ns)           0.78 ns       0.48 ns       0.34 ns
 Skew inside a tile (target 0.5 ns)     0.67 to 0.73  0.39 to 0.44  0.25 to 0.31
                                        ns            ns            ns
-Skew in the west block                 0.86 ns       0.48 ns       0.30 ns
+Skew in the west block                 0.68 ns       0.41 ns       0.26 ns
 SRAM clock pins                        8.19 to 8.75  4.68 to 5.02  3.20 to 3.42
                                        ns            ns            ns
 Port registers, largest distance       0.16 ns       0.10 ns       0.07 ns
@@ -416,9 +418,9 @@ Hold, worst corner (ff)                +0.051 ns                   +0.058 ns
 Shift mode, ss (``scan_out[8]``)       +2.80 ns                    +2.36 ns
 IR drop, ``VDD`` / ``VSS``             0.45% / 0.44%, estimate     0.45% / 0.44%, estimate
 Power on the workload                  156.3 mW, estimate          157.5 mW, estimate
-Clock skew in a tile, ss (own check)   0.67 to 0.73 ns, west       0.67 to 0.78 ns, west
-                                       block 0.86 ns               block 0.90 ns
-Clock skew across ``clk``, ss          0.92 ns                     0.90 ns
+Clock skew in a tile, ss (own check,   0.67 to 0.73 ns, west       0.67 to 0.78 ns, west
+run ``clock-check-dummy-loads``)       block 0.68 ns               block 0.72 ns
+Clock skew across ``clk``, ss          0.78 ns                     0.81 ns
 Port registers about their mean, ss    0.16 ns                     0.14 ns
 Standard cells changed                 -                           2.05% of 86,933 (126 added,
                                                                    13 removed, 1,127 resized,
