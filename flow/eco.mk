@@ -28,10 +28,16 @@ ECO_SIZING_ONLY ?= 0
 # endpoints' capture and launch leaves are resized where that raises the worst setup slack
 # (flow/eco.tcl, leaf delay stages).
 ECO_CLOCK_STAGES ?= 0
+# ECO_SKEW_TRIM = 1: before the setup rounds, the per-tile clock skew trim of flow/eco_skew.tcl,
+# and the leaf delay step then keeps every region within the trim's target. ECO_EXTRA_INPUTS
+# names the scripts that only such a pass reads.
+ECO_SKEW_TRIM ?= 0
+ECO_SKEW_TARGET ?=
+ECO_EXTRA_INPUTS ?=
 ECO_ENV = FLOW_OUT=$(ECO_OUT) SRAM_LIB=$(BACKEND_SRAM_LIB) ECO_DONT_USE=$(ECO_DONT_USE) \
     ECO_RCX_MAX=$(ECO_RCX_MAX) ECO_RCX_MIN=$(ECO_RCX_MIN) ECO_LAYER_RC=$(ECO_LAYER_RC) \
     ECO_WIRE_SCALE="$(ECO_WIRE_SCALE)" ECO_REANNOTATE=$(ECO_REANNOTATE) ECO_SIZING_ONLY=$(ECO_SIZING_ONLY) \
-    ECO_CLOCK_STAGES=$(ECO_CLOCK_STAGES)
+    ECO_CLOCK_STAGES=$(ECO_CLOCK_STAGES) ECO_SKEW_TRIM=$(ECO_SKEW_TRIM) ECO_SKEW_TARGET=$(ECO_SKEW_TARGET)
 
 # Extraction of both corners side by side, three threads each (tag, database). Each session
 # extracts and times only, because write_db after extraction corrupts the routing.
@@ -58,7 +64,7 @@ $(ECO_OUT)/input_ff_n40C_1v95.spef: $(ECO_OUT)/input_ss_100C_1v60.spef
 # Repair, legalization, route, antenna diodes and fill (final.odb, final.def, final.v)
 $(ECO_OUT)/final.odb: $(foreach corner,$(ECO_CORNERS),$(ECO_OUT)/input_$(corner).spef) \
         $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_droute.tcl $(ROOT)/flow/spef_keep.py $(ROOT)/flow/eco_hold.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/npc_padding.tcl \
-        $(ECO_DONT_USE)
+        $(ECO_DONT_USE) $(ECO_EXTRA_INPUTS)
 	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
 	@start=$$(date +%s); cd $(ROOT) && $(ECO_ENV) ECO_INPUT=$(ECO_INPUT) \
 	    openroad -exit -no_init -no_splash -threads 6 -log $(ECO_OUT)/logs/eco.log flow/eco.tcl \
@@ -106,6 +112,33 @@ $(ECO2_OUT)/final.gds: $(ECO_OUT)/final.gds
 
 $(ECO2_OUT)/reports/routed.png: $(ECO2_OUT)/final.gds $(ROOT)/flow/routed_image.py
 	$(MAKE) --no-print-directory $@ $(ECO2_VARS)
+
+# Third pass on the second pass's result (build/final3)
+# The per-tile clock skew trim (record skew-trim), then the second pass's sizing rounds and
+# leaf delay step, which now keeps the skew within the trim's target.
+ECO3_OPTIONS ?= $(ECO2_OPTIONS) ECO_SKEW_TRIM=1 ECO_EXTRA_INPUTS=$(ROOT)/flow/eco_skew.tcl
+ECO3_OUT := $(ROOT)/$(BUILD)/final3
+ECO3_VARS := ECO_OUT=$(ECO3_OUT) ECO_INPUT=$(ECO2_OUT)/final.odb $(ECO3_OPTIONS)
+
+$(ECO3_OUT)/final.gds: $(ECO2_OUT)/final.gds $(ROOT)/flow/eco_skew.tcl
+	$(MAKE) --no-print-directory eco-final $(ECO3_VARS)
+
+$(ECO3_OUT)/reports/routed.png: $(ECO3_OUT)/final.gds $(ROOT)/flow/routed_image.py
+	$(MAKE) --no-print-directory $@ $(ECO3_VARS)
+
+# Fourth pass on the third pass's result (build/final4)
+# The trim again on the third pass's extraction, resizing only and with a 0.43 ns target: the
+# third pass's reconnected nets came out other than judged, and the own clock check's nominal
+# extraction read up to 39 ps more skew in a region than the stage's view (record skew-trim).
+ECO4_OPTIONS ?= $(ECO2_OPTIONS) ECO_SKEW_TRIM=resize ECO_SKEW_TARGET=0.43 ECO_EXTRA_INPUTS=$(ROOT)/flow/eco_skew.tcl
+ECO4_OUT := $(ROOT)/$(BUILD)/final4
+ECO4_VARS := ECO_OUT=$(ECO4_OUT) ECO_INPUT=$(ECO3_OUT)/final.odb $(ECO4_OPTIONS)
+
+$(ECO4_OUT)/final.gds: $(ECO3_OUT)/final.gds $(ROOT)/flow/eco_skew.tcl
+	$(MAKE) --no-print-directory eco-final $(ECO4_VARS)
+
+$(ECO4_OUT)/reports/routed.png: $(ECO4_OUT)/final.gds $(ROOT)/flow/routed_image.py
+	$(MAKE) --no-print-directory $@ $(ECO4_VARS)
 endif
 
 # Self-test of the trunk hold on the ECO's input database

@@ -29,6 +29,14 @@ foreach line [split [read $list_file] "\n"] {
 close $list_file
 set_dont_use $extra_dont_use
 puts "eco: [llength $extra_dont_use] don't-use patterns from $dont_use_file"
+# The flow's own don't-use list, for the skew trim, the clock stages and the drivers below
+set flow_dont_use {}
+set list_file [open $flow_dir/dont_use.txt]
+foreach line [split [read $list_file] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} { lappend flow_dont_use $line }
+}
+close $list_file
 
 # Placement RC of a kit update
 # ECO_LAYER_RC names a copy of the platform's setRC.tcl whose layer capacitances differ from
@@ -356,6 +364,33 @@ proc setup_round {round moves margin} {
     report_figures "after setup round $round ($moves moves, setup margin $margin ns, own view $own ns), judged"
     return [worst_setup_slack "after setup round $round"]
 }
+# Per-tile clock skew trim (ECO_SKEW_TRIM = 1, flow/eco_skew.tcl)
+# Before the setup rounds, which take up the setup slack that the trim spends (down to -0.1 ns),
+# and the hold repair, which takes up the hold slack (down to -0.1 ns). The target is the own
+# clock check's 0.5 ns less 40 ps for the reroute of the changed clock nets: the leaf delay step
+# read 13 ps more skew on its routed result than in its judged view (record clock-stages). The
+# estimator's state is restored as after the clock stages below.
+# ECO_SKEW_TRIM = resize runs the trim with resizing only, and ECO_SKEW_TARGET sets another
+# target (record skew-trim).
+set skew_trim [expr {[info exists ::env(ECO_SKEW_TRIM)] && $::env(ECO_SKEW_TRIM) in {1 resize}}]
+set skew_target 0.46
+if {[info exists ::env(ECO_SKEW_TARGET)] && $::env(ECO_SKEW_TARGET) ne ""} { set skew_target $::env(ECO_SKEW_TARGET) }
+if {$skew_trim} {
+    if {!$reannotate} {
+        puts "eco: ECO_SKEW_TRIM = 1 needs ECO_REANNOTATE = 1"
+        exit 1
+    }
+    source $flow_dir/eco_skew.tcl
+    lassign [skew::trim $skew_target -0.10 -0.10 [concat $flow_dont_use $extra_dont_use] \
+                 [expr {$::env(ECO_SKEW_TRIM) eq "1"}]] far dummies late moves
+    set handle [open $report_dir/eco.rpt a]
+    puts $handle "skew trim: $far far loads, $dummies dummy loads, $late late leaves, $moves window moves"
+    foreach text $skew::log { puts $handle "skew: $text" }
+    close $handle
+    reannotate_kept_nets
+    report_figures "after the skew trim"
+    step_done skew_trim
+}
 set sizing_only [expr {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY) eq "1"}]
 if {!$reannotate} {
     setup_round 1 all 0.05
@@ -457,6 +492,10 @@ proc clock_stage_round {} {
         lassign $target from to insts
         set stages {}
         foreach inst $insts { lappend stages {*}[leaf_stages $inst] }
+        set skew_before [dict create]
+        if {$::skew_trim} {
+            foreach region [skew::regions] { dict set skew_before $region [lindex [skew::region_skew $region] 0] }
+        }
         set best ""
         foreach stage [lsort -unique $stages] {
             set current [[$stage getMaster] getName]
@@ -466,8 +505,18 @@ proc clock_stage_round {} {
                 set trial_wns [slack_figure { report_worst_slack -max -digits 4 } {worst slack max (\S+)}]
                 set trial_tns [slack_figure { report_tns -digits 4 } {tns max (\S+)}]
                 set trial_whs [slack_figure { report_worst_slack -min -digits 4 } {worst slack min (\S+)}]
+                # With the skew trim, no region's skew may rise over the trim's target, or over
+                # its value before the trial where that is higher.
+                set trial_skew_ok 1
+                if {$::skew_trim} {
+                    foreach region [skew::regions] {
+                        if {[lindex [skew::region_skew $region] 0] > max($::skew_target, [dict get $skew_before $region])} {
+                            set trial_skew_ok 0
+                        }
+                    }
+                }
                 replace_cell [$stage getName] $current
-                if {$trial_whs < $hold_floor} continue
+                if {$trial_whs < $hold_floor || !$trial_skew_ok} continue
                 if {$trial_wns > $wns + 0.001 || ($trial_wns >= $wns - 0.0005 && $trial_tns > $tns + 0.005)} {
                     set best [list $stage $current $master]
                     set wns $trial_wns
@@ -497,14 +546,6 @@ proc clock_stage_round {} {
     reannotate_kept_nets
     report_figures "after the clock stages"
 }
-# The flow's own don't-use list, for the clock stages and the drivers below
-set flow_dont_use {}
-set list_file [open $flow_dir/dont_use.txt]
-foreach line [split [read $list_file] "\n"] {
-    set line [string trim $line]
-    if {$line ne "" && ![string match "#*" $line]} { lappend flow_dont_use $line }
-}
-close $list_file
 set clock_stages [expr {[info exists ::env(ECO_CLOCK_STAGES)] && $::env(ECO_CLOCK_STAGES) eq "1"}]
 if {$clock_stages && !$reannotate} {
     puts "eco: ECO_CLOCK_STAGES = 1 needs ECO_REANNOTATE = 1"

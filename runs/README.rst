@@ -109,6 +109,17 @@ kit-eco-pass3 (sign.)    sign-off      +0.047     0          +0.058    -        
 make-rebuild-frozen      sign-off      +0.010     0          +0.051    -         0      65,496    make-signoff-clean.rst
 make-rebuild-kit         sign-off      +0.047     0          +0.058    -         0      65,496    make-signoff-clean.rst
 clock-check-dummy-loads  own check     -          -          -         -         -      65,496    skew-trim.rst
+skew-trim-sta0           timing        -          -          -         -         -      65,496    skew-trim.rst
+skew-trim-sta1           timing        +0.009     0.000      +0.051    -         -      65,496    skew-trim.rst
+skew-trim-sta2           timing        -0.099     -0.294     +0.051    -         -      65,496    skew-trim.rst
+skew-trim-sta3a          timing        -          -          -         -         -      65,496    skew-trim.rst
+skew-trim-sta3           timing        +0.003     0.000      +0.052    -         -      65,496    skew-trim.rst
+skew-trim-sta4           timing        +0.003     0.000      +0.001    -         -      65,496    skew-trim.rst
+skew-trim-sta5           timing        -0.099     -0.294     +0.001    -         -      65,496    skew-trim.rst
+skew-trim-sta6           timing        -0.099     -0.264     +0.001    -         -      65,496    skew-trim.rst
+skew-trim-sta7           timing        -0.099     -0.378     +0.001    -         -      65,496    skew-trim.rst
+skew-trim-pass1          ECO repair    +0.025     0.000      +0.051    -         -      65,496    skew-trim.rst
+skew-trim-pass1 (ext.)   extraction    +0.032     0.000      +0.045    -         0      65,496    skew-trim.rst
 =======================  ============  =========  =========  ========  ========  =====  ========  ======================
 
 Overflow is the global placer's final overflow at placement, and the global
