@@ -284,7 +284,10 @@ new clock cells contain no cell that the late kit update bans.
        rises and the worst hold slack, ss and ff, stays at 0.05 ns or above;
        the sizes tried are those that neither the flow's nor the kit's
        don't-use list names (no ``clkbuf_16``). The per-tile skew is not a
-       criterion of the step, and the own clock check measures it.
+       criterion of the step, and the own clock check measures it; in a
+       pass with the skew trim (record ``skew-trim``, passes not taken) a
+       trial is also kept only if no region's skew rises over the trim's
+       target or its value before.
      - Run ``eco-stages2`` (3 stages, +0.010 ns at ss, hold +0.051 ns),
        sign-off hold at every corner, own clock check
 

@@ -25,8 +25,9 @@
 #    sibling net of the net it hangs on whose driver switches 50 ps or more earlier and has a
 #    pin within 150 um of it, when that lowers the region's skew by 5 ps or more. Resizing only,
 #    the latest and the earliest leaf's driver (a clock buffer still, if it also drives tree
-#    cells) and each of its delay stages are tried at every size, judged by the region's skew
-#    in the same way.
+#    cells) and each of its delay stages are tried at every size, and a trial is kept when it
+#    moves the leaf's own bound 5 ps or more inwards without raising the region's skew; a leaf
+#    that no resize moves is passed over for the next one.
 # 3. Window. In each region still over the target, a window of the target's width less 20 ps is
 #    placed. A leaf's reach is every position that one resized cell gives it (a leaf delay stage
 #    at any clkbuf or clkdlybuf4s size, or the leaf's own driver, clock buffer or clock gate,
@@ -386,13 +387,22 @@ proc skew::move_leaf {region leaf before setup_floor hold_floor triedVar} {
              $before $best_skew $wns $whs]
     return $to
 }
-# A region's bounding leaf whose other moves failed: its driver, which may also drive tree
-# cells, and each of its delay stages are tried at every size, judged by the region's skew.
-proc skew::resize_bound_leaf {region leaf before setup_floor hold_floor dont_use} {
+# A region's bounding leaf, resized: its driver, which may also drive tree cells, and each of
+# its delay stages are tried at every size. Several leaves often bound a region together (the
+# children of one early net), so a trial is judged by the leaf's own bound: it is kept when it
+# moves that bound 5 ps or more towards the region's other end (counted up to the target's
+# width from that end), leaves the leaf 5 ps or more inside that end, does not raise the
+# region's skew and keeps the floors. A leaf moves one way only.
+proc skew::resize_bound_leaf {region leaf side width setup_floor hold_floor dont_use} {
     upvar 2 wns wns whs whs
     set block [ord::get_db_block]
+    lassign [region_skew $region] before
+    set items [lsort -real -index 0 [region_items $region]]
+    set region_low [lindex $items 0 0]
+    set region_high [lindex $items end 0]
+    lassign [group_range $leaf $region] low high
     set best ""
-    set best_skew [expr {$before - 0.005}]
+    set best_gain 0.005
     foreach cell [concat [list $leaf] [stages_of $leaf]] {
         set current [[[$block findInst $cell] getMaster] getName]
         if {[string match *sdlclkp* $current]} {
@@ -408,13 +418,20 @@ proc skew::resize_bound_leaf {region leaf before setup_floor hold_floor dont_use
             set master sky130_fd_sc_hd__$name
             if {$master eq $current || ![allowed $master $dont_use]} continue
             replace_cell $cell $master
-            set trial_skew [lindex [region_skew $region] 0]
-            if {$trial_skew < $best_skew} {
+            lassign [group_range $leaf $region] new_low new_high
+            if {$side eq "early"} {
+                set gain [expr {min($new_low, $region_high - $width) - $low}]
+                set inside [expr {$new_high <= $region_high - 0.005}]
+            } else {
+                set gain [expr {$high - max($new_high, $region_low + $width)}]
+                set inside [expr {$new_low >= $region_low + 0.005}]
+            }
+            if {$gain > $best_gain && $inside && [lindex [region_skew $region] 0] <= $before + 1e-4} {
                 set trial_whs [whs]
                 set trial_wns [wns]
                 if {$trial_whs >= $hold_floor && $trial_wns >= min($setup_floor, $wns)} {
                     set best [list $cell $current $master $trial_wns $trial_whs]
-                    set best_skew $trial_skew
+                    set best_gain $gain
                 }
             }
             replace_cell $cell $current
@@ -423,9 +440,22 @@ proc skew::resize_bound_leaf {region leaf before setup_floor hold_floor dont_use
     if {$best eq ""} { return "" }
     lassign $best cell current master wns whs
     replace_cell $cell $master
-    say [format "bound leaf %s %s %s %s to %s: skew %.3f to %.3f, setup %s, hold %s" $region $leaf $cell \
-             [string map {sky130_fd_sc_hd__ {}} $current] [string map {sky130_fd_sc_hd__ {}} $master] $before $best_skew $wns $whs]
+    say [format "bound leaf %s %s %s %s %s to %s: %.3f ns, skew %.3f to %.3f, setup %s, hold %s" $side $region $leaf $cell \
+             [string map {sky130_fd_sc_hd__ {}} $current] [string map {sky130_fd_sc_hd__ {}} $master] $best_gain \
+             $before [lindex [region_skew $region] 0] $wns $whs]
     return $cell
+}
+# The latest and the earliest leaf of a region that is not passed over, as {leaf side ...}
+proc skew::bounding_leaves {region passed} {
+    set items [lsort -real -index 0 [region_items $region]]
+    set result {}
+    foreach item [lreverse $items] {
+        if {[lindex $item 1] ni $passed} { lappend result [lindex $item 1] late; break }
+    }
+    foreach item $items {
+        if {[lindex $item 1] ni $passed} { lappend result [lindex $item 1] early; break }
+    }
+    return $result
 }
 proc skew::move_late_leaves {width setup_floor hold_floor dont_use} {
     variable reconnecting
@@ -434,7 +464,8 @@ proc skew::move_late_leaves {width setup_floor hold_floor dont_use} {
     foreach region [regions] {
         set tried {}
         set stuck {}
-        for {set step 0} {$step < 12} {incr step} {
+        set sides [dict create]
+        for {set step 0} {$step < ($reconnecting ? 12 : 60)} {incr step} {
             lassign [region_skew $region] before earliest latest
             if {$before <= $width} break
             set done 0
@@ -445,10 +476,17 @@ proc skew::move_late_leaves {width setup_floor hold_floor dont_use} {
                     set done 1
                 }
             } else {
-                # The latest or else the earliest leaf resized, each until it fails.
-                foreach leaf [list $latest $earliest] {
-                    if {$leaf in $stuck} continue
-                    if {[resize_bound_leaf $region $leaf $before $setup_floor $hold_floor $dont_use] ne ""} {
+                # The latest or else the earliest leaf resized; a leaf that no resize moves is
+                # passed over, and the next one that bounds the region is taken.
+                # A leaf moves one way only: once resized, it is passed over as a bound of
+                # the other side.
+                foreach {leaf side} [bounding_leaves $region $stuck] {
+                    if {[dict exists $sides $leaf] && [dict get $sides $leaf] ne $side} {
+                        lappend stuck $leaf
+                        continue
+                    }
+                    if {[resize_bound_leaf $region $leaf $side $width $setup_floor $hold_floor $dont_use] ne ""} {
+                        dict set sides $leaf $side
                         incr moved
                         set done 1
                         break
@@ -456,7 +494,9 @@ proc skew::move_late_leaves {width setup_floor hold_floor dont_use} {
                     lappend stuck $leaf
                 }
             }
-            if {!$done} break
+            # Resizing only, the next bounding leaves are taken until the step count runs out.
+            if {!$done && $reconnecting} break
+            if {!$done && [llength [bounding_leaves $region $stuck]] == 0} break
         }
     }
     return $moved

@@ -118,8 +118,14 @@ skew-trim-sta4           timing        +0.003     0.000      +0.001    -        
 skew-trim-sta5           timing        -0.099     -0.294     +0.001    -         -      65,496    skew-trim.rst
 skew-trim-sta6           timing        -0.099     -0.264     +0.001    -         -      65,496    skew-trim.rst
 skew-trim-sta7           timing        -0.099     -0.378     +0.001    -         -      65,496    skew-trim.rst
+skew-trim-sta8           timing        -0.099     -0.378     +0.001    -         -      65,496    skew-trim.rst
+skew-trim-sta9           timing        -          -          -         -         -      65,496    skew-trim.rst
 skew-trim-pass1          ECO repair    +0.025     0.000      +0.051    -         -      65,496    skew-trim.rst
 skew-trim-pass1 (ext.)   extraction    +0.032     0.000      +0.045    -         0      65,496    skew-trim.rst
+skew-trim-repro          timing        -0.099     -0.378     +0.001    -         -      65,496    skew-trim.rst
+skew-trim-pass2a         ECO repair    -          -          -         -         -      65,496    skew-trim.rst
+skew-trim-pass2b         ECO repair    -          -          -         -         -      65,496    skew-trim.rst
+skew-trim-pass2          ECO repair    -0.057     -0.094     +0.050    -         -      65,496    skew-trim.rst
 =======================  ============  =========  =========  ========  ========  =====  ========  ======================
 
 Overflow is the global placer's final overflow at placement, and the global

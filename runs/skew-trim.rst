@@ -53,7 +53,7 @@ again with the corrected check on the frozen design and failed as it must:
    over   clkbuf_3_0__f_clk_trunk_3_3_net_0_regs/X 3.813, limit 1.500
    check-clock: FAIL
 
-Tails of the arrivals (runs ``skew-trim-sta1`` to ``skew-trim-sta9``)
+Tails of the arrivals (runs ``skew-trim-sta0`` to ``skew-trim-sta9``)
 ----------------------------------------------------------------------
 
 The skew of a region is its latest sink arrival less its earliest, so only
@@ -94,7 +94,14 @@ skew-trim-sta5            the same, setup floor -0.10 ns              432     -0
 skew-trim-sta6            far loads, dummy loads (6), window by span  330     -0.099    +0.001    0.549  0.532  0.444  0.438  0.610
 skew-trim-sta7            as sta6, then latest leaves onto earlier    355     -0.099    +0.001    0.444  0.532  0.444  0.438  0.524
                           sibling nets, in two rounds
+skew-trim-sta8            as sta7, and earliest leaves onto later     355     -0.099    +0.001    0.444  0.532  0.444  0.438  0.524
+                          sibling nets (one such move, in tile 3;
+                          not kept)
 ========================  ==========================================  ======  ========  ========  =====  =====  =====  =====  =====
+
+Run ``skew-trim-sta9``, the trim of sta7 on build/final3 (below), was
+stopped once it began to move the leaves of tap 3_1 back between the nets
+that pass 1 had moved them across.
 
 Two runs were stopped because a later form replaced them before they ended
 (one with dummy loads and the first window, one with a single round of
@@ -161,3 +168,89 @@ so its remaining leaves arrived 0.1 to 0.3 ns earlier than judged. The ECO
 stage's own extraction of the result reads the same (tile 0 0.813 ns, west
 block 0.788 ns). A resize keeps its nets and their extraction and is judged
 exactly; a reconnection is not.
+
+The stage's log and report of this run were overwritten when a later pass was
+started by mistake on the same folder before its inputs were dated correctly
+(the pass was stopped before it wrote anything else, and build/final3's
+database, netlist, extraction and GDS are those of the run). The figures
+above were read from them before. The trim's own lines are reproduced by the
+timing-only trial ``skew-trim-repro`` (the committed trim with reconnection,
+on build/final2): its far-load, dummy-load, late-leaf, window and round lines
+are identical to the stage's.
+
+Resizing only, on the third pass's result (runs ``skew-trim-pass2a`` to ``skew-trim-pass2``)
+---------------------------------------------------------------------------------------------
+
+A fourth pass (``make build/final4/final.gds``) runs the trim again on
+build/final3 with its extraction, resizing only (``ECO_SKEW_TRIM`` =
+resize), since the stage judges a resize exactly and a reconnection on an
+estimate, and with a 0.43 ns target, since the own check read up to 39 ps
+more skew in a region than the stage's view (tile 1: 0.571 against 0.532
+ns). The stage's view of build/final3 before the trim:
+
+.. code-block:: none
+
+   skew: before: setup 0.0318 ns, tns 0.0000 ns, hold 0.0446 ns; skew east 0.118, tile0 0.813, tile1 0.532, tile2 0.514, tile3 0.466, west 0.788
+
+In the first try (run ``skew-trim-pass2a``) the bounding leaves were judged by
+the region's skew, as the dummy loads are. Tile 0's and the west block's
+earliest leaves are the five remaining children of
+``clknet_4_15__leaf_clk_trunk_3_1_net_0_regs``, which arrive together, so
+slowing any one of them left the region's minimum where it was, and no trial
+was kept (tile 0 0.752 ns, west block 0.727 ns after three dummy loads and 16
+window moves). The pass was stopped in its sizing rounds. A bounding leaf's
+trial is now judged by that leaf's own bound, and a leaf that no resize moves
+is passed over for the next.
+
+The second try (run ``skew-trim-pass2b``) slowed three of the five early
+children of tap 3_1's net with ``clkbuf_1`` and took tile 0 from 0.752 to
+0.571 ns:
+
+.. code-block:: none
+
+   skew: bound leaf early tile0 clkbuf_leaf_42_clk_trunk_3_1_net_0_regs clkbuf_leaf_42_clk_trunk_3_1_net_0_regs clkbuf_8 to clkbuf_1: 0.337 ns, skew 0.747 to 0.571, setup 0.0318, hold 0.0469
+
+It then moved one early leaf of tap 3_2 so far that it became the latest, and
+back again as a late bound, over and over, while the region stayed at 0.571
+ns. It was stopped in its trim. A trial must now leave the leaf 5 ps inside
+the region's other end, and a leaf moves one way only (run
+``skew-trim-pass2``).
+
+Run ``skew-trim-pass2`` made 4 dummy loads and 337 bounding-leaf resizes in
+two rounds (2,144 s), and the window step found nothing left to move:
+
+=====================================  ==================  ==================
+Figure, stage's view at ss             build/final3        after the trim
+=====================================  ==================  ==================
+Tile 0                                 0.813 ns            0.571 ns
+Tile 1                                 0.532 ns            0.489 ns
+Tile 2                                 0.514 ns            0.449 ns
+Tile 3                                 0.466 ns            0.431 ns
+West block                             0.788 ns            0.568 ns
+Setup / TNS                            +0.032 / 0 ns       -0.099 / -0.396 ns
+Hold                                   +0.045 ns           +0.004 ns
+=====================================  ==================  ==================
+
+The sizing round and the leaf delay step (3 stages, within the skew limits)
+brought setup back only to -0.057 ns (TNS -0.094 ns) in the judged view, and
+the hold repair hold to +0.050 ns. Tile 0 and the west block stay bounded at
+the top by the leaves that pass 1 moved to ``clknet_4_14`` of tap 3_1 and
+by stage-less leaves of tap 3_1, all ``clkbuf_8`` already, with no dummy load
+left to shrink above them; a drive-8 buffer cannot be made faster, and a
+net's load can only be changed by moving pins, which the stage judges on
+estimates. With setup failing and three regions over the target in its own
+view, the pass was stopped after legalization, before routing.
+
+What stands
+-----------
+
+The trim is recorded as the fifth attempt on rows ``clock_skew`` and
+``clock_skew_eco``, and is not taken: the frozen design stays build/final2
+(run ``eco-stages2``), and builds build/final3 and build/final4 remain
+experiments (``make build/final3/final.gds``, ``make build/final4/final.gds``).
+What the attempts show is that the leaves that bound the regions hang,
+without delay stages, on local nets whose delay a resize cannot change, and
+that the stage's view of a moved pin is an estimate. Closing the target needs
+the local trees rebalanced where their wiring is known, which means the
+clock tree stage judged on global-route parasitics and a new route of the
+design, followed by its ECO passes and the kit ECO again.
