@@ -153,7 +153,9 @@ Clock       Port        Functional mode         Shift mode       Uncertainty (se
 
 The two clocks are asynchronous and may run at any ratio. The block passes all
 crossings through its synchronizers and bounds those paths to 12.5 ns
-without a hold check, so the chip must not relate the two clocks.
+without a hold check, so the chip must not relate the two clocks. ``pclk``
+may stop between APB transfers while no reset is held, and the core keeps
+processing events.
 
 The port budgets are input and output delays, with a minimum of 0 ns on
 all ports:
@@ -260,20 +262,25 @@ Resets
 
 Both resets are active low, assert asynchronously and are released through a
 two-stage synchronizer in their clock domain. Each must be held for at
-least 160 ns, which is four ``pclk`` periods and more than twelve ``clk``
-periods, so both clocks must run while a reset is held.
+least 160 ns, four ``pclk`` periods and twelve ``clk`` periods, whichever is
+longest, so both clocks must run while a reset is held.
 
-=============  ==========  ===========  ===============================================  ===============================
-Reset          Domain      Minimum      Effect of this reset alone                       After release
-=============  ==========  ===========  ===============================================  ===============================
-``rst_n``      ``clk``     160 ns       ``jet_ready`` and ``req_valid`` low, events in   ``jet_ready`` and ``req_valid``
-                                        flight lost, event number and status counters    low until after the third
-                                        cleared, APB accesses answered at once with      rising edge of ``clk``
-                                        ``pslverr``. The APB side keeps running.
-``presetn``    ``pclk``    160 ns       ``pready`` and ``pslverr`` low, no transfer      ``pready`` low until after the
-                                        completes, a transfer in progress is             third rising edge of ``pclk``
-                                        abandoned. The core keeps processing events.
-=============  ==========  ===========  ===============================================  ===============================
+=============  ==========  ================  ===============================================  ===============================
+Reset          Domain      Minimum           Effect of this reset alone                       After release
+=============  ==========  ================  ===============================================  ===============================
+``rst_n``      ``clk``     160 ns, four      ``jet_ready`` and ``req_valid`` low, events in   ``jet_ready`` and ``req_valid``
+                           ``pclk`` and      flight lost, event number and status counters    low until after the third
+                           twelve ``clk``    cleared, APB accesses answered at once with      rising edge of ``clk``
+                           periods,          ``pslverr``. The APB side keeps running.
+                           whichever is
+                           longest
+``presetn``    ``pclk``    160 ns, four      ``pready`` and ``pslverr`` low, no transfer      ``pready`` low until after the
+                           ``pclk`` and      completes, a transfer in progress is             third rising edge of ``pclk``
+                           twelve ``clk``    abandoned. The core keeps processing events.
+                           periods,
+                           whichever is
+                           longest
+=============  ==========  ================  ===============================================  ===============================
 
 Neither reset clears the module tables, the pT table or the layer constants,
 which have no reset value and must be written over APB after power-up and

@@ -68,7 +68,8 @@ Address            Register                Access  Description
                                                    module ``paddr[9:2]``
 0x2000 to 0x207C   ``PT_TABLE[i]``         RW      Radius of pT bin ``i`` = ``paddr[6:2]``
 0x2080 to 0x209C   ``LAYER[L]``            RW      Constants of layer ``L`` = ``paddr[4:2]``
-0x2100             ``EVENT_COUNT``         RO      Events taken by jet selection
+0x2100             ``EVENT_COUNT``         RO      Events whose last word jet selection has
+                                                   taken
 0x2104             ``DROPPED_WORDS``       RO      Jet words after the 16th of their event
 0x2108             ``OVERFLOW_EVENTS``     RO      Trailer words sent with ``overflow`` set
 0x210C             ``REQUEST_COUNT``       RO      Request words sent, trailers not counted
@@ -106,9 +107,11 @@ APB write of a module word that a scan reads    The write takes port 0 for one c
                                                 ports idle. A scan read returns the old or the new word, never a
                                                 mix. A read issued after the write's response returns the new word.
 APB read of a module word during a scan         Returns the stored word. The scan is delayed by one cycle.
-APB write of the pT table or a layer constant   An event uses the value in force when dispatch or the cover reads
-while events are in flight                      it. Which events see the new value is free, so such writes should
-                                                be made while the block is idle.
+APB write of the pT table or a layer constant   An event uses the value in force when dispatch, the cover or the
+while events are in flight                      scan reads it. Which events see the new value is free, so such
+                                                writes should be made while the block is idle. An event in flight
+                                                may use the old value for some jets, bands or modules and the new
+                                                value for others.
 APB access while the core is in reset           Completes with ``pslverr``, no effect, read data 0.
 APB write that overlaps a core reset            May or may not take effect. The response is ``pslverr``, or OKAY
                                                 when the reset starts in the last three ``pclk`` cycles before the

@@ -402,20 +402,29 @@ Scan, per layer                       128 cycles and about 6 of pipeline
 Request output                        up to 96 requests and the trailer, one a cycle
 ====================================  ===========================================
 
-For events that do not fall back, the scan sets the interval at about 134
-cycles, against the 160 that are required. Because the engine waits for each
-scan unit to take its list, a tile needs the time of its two layers' merges,
-including the two copies, or one scan period if that is longer, per event. Two
-layers that both overflow at the step cap take about 148 cycles with the
-cover's refill and restart cycles and the copies, which is the worst case, so
-the merge and not the scan then sets the interval, with about 12 cycles of
-margin. A second sustained run of the testbench offers events in which every
-layer overflows at the step cap and prints the same figure for them. The testbench's workload run offers events back to back with
-``req_ready`` high, discards the first 8 accepted events and prints
-``FIGURE event_cycles N``, the mean interval between accepted events over the
-next 32 or more. Its events have four jets and 96 requests, placed in the worst
-ways we know: all in one layer at the lowest modules, all in one layer at the
-highest modules, and 12 in every layer on the same modules.
+The interval depends on how the hits of successive events fall. Events that
+all place their hits the same way and do not fall back run at about 133
+cycles, set by the scan. A stream that changes the placement from one event to
+the next runs slower, and the worst found, the workload's three placements one
+event each in turn, takes about 153 cycles, or 154 with back-to-back APB reads
+of module words. That leaves about 6 cycles of margin against the 160 that are
+required.
+
+Because the engine waits for each scan unit to take its list, a tile needs the
+time of its two layers' merges, including the two copies, or one scan period if
+that is longer, per event. Two layers that both overflow at the step cap take
+about 148 cycles with the cover's refill and restart cycles and the copies, so
+the merge and not the scan then sets the interval.
+
+The testbench's workload run offers events back to back with ``req_ready``
+high, discards the first 8 accepted events and prints ``FIGURE event_cycles
+N``, the mean interval between accepted events over the next 32 or more. Its
+events have four jets and 96 requests in the three placements: all in one
+layer at the lowest modules, all in one layer at the highest modules, and 12 in
+every layer on the same modules. They come in blocks of four events of one
+placement, so the run measures the first figure above and not the worst
+stream. A second sustained run offers events in which every layer overflows at
+the step cap and prints the same figure for them.
 
 Memories
 --------
@@ -484,8 +493,8 @@ behind them. After ``rst_n`` is released, ``jet_ready`` and ``req_valid`` stay
 low until after the third rising edge of ``clk``. After ``presetn`` is
 released, ``pready`` stays low until after the third rising edge of ``pclk``.
 
-Each reset must be held for at least 160 ns, which is four ``pclk`` periods
-and more than twelve ``clk`` periods. That covers the two-stage
+Each reset must be held for at least 160 ns, four ``pclk`` periods and twelve
+``clk`` periods, whichever is longest. That covers the two-stage
 synchronizers, the core's reset state reaching the bridge, and the request
 level being seen low by the core, in every ratio of the two clocks.
 
